@@ -1,0 +1,239 @@
+dewberry-gru design specification
+=================================
+
+``dewberry_gru`` is one GRU inference engine of the speech-serving accelerator. It is hardened as a macro on ASAP7 and placed 32 times on the chip, in four rows of eight engines. Each engine serves eight utterances at once, one per row of an 8 by ``C`` output-stationary systolic array of INT8 multiply-accumulates. The weights of the layer arrive on a 64-bit stream that passes through every engine of a row from west to east, so all engines compute with the same weights on different utterances. The core clock ``clk`` runs at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C.
+
+The ports and registers are given in the Interface page. This page gives the function, the stream formats, the sequencing, the clocks and resets, and the physical plan.
+
+Function
+--------
+
+The engine computes one GRU layer in the form that keeps the state product apart from the reset gate (``linear_before_reset = 1`` in ONNX terms). For row *s* with input ``x`` and old state ``h``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Computed as
+   * - reset
+     - r = sigmoid(Wr x + Ur h + br)
+   * - update
+     - z = sigmoid(Wz x + Uz h + bz)
+   * - candidate
+     - n = tanh(Wn x + bnx + r (Un h + bnh))
+   * - new state
+     - h' = n + z (h - n)
+
+The hidden size H is a multiple of 8 from 8 to 512 and the input size X a multiple of 8 from 8 to 256. Each weight matrix W is H by X and each U is H by H. Every product and rounding below is exact and bit-true, so the reference model and the RTL agree in every bit.
+
+Groups and passes
+~~~~~~~~~~~~~~~~~
+
+Neurons are processed in groups of ``C``. Group *g* holds neurons ``j0 = g C`` to ``j0 + n - 1`` with ``n = min(C, H - j0)``, and there are ``ceil(H / C)`` groups. For each group the array runs four passes in this order: r, z, nx and nh. A last group with ``2 n <= C`` is a merged group: it runs r and z in one pass (rz), with r on columns 0 to n - 1 and z on columns n to 2n - 1, followed by nx and nh.
+
+In a pass of length K, row *s* multiplies activation *k* of its stream by the weight of column *c*, for k = 0 to K - 1, and accumulates the sum in 32 bits. Columns at or above ``n`` (or ``2n`` in an rz pass) carry zero weights and their results are discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - K
+     - Activation k
+     - Weight of column c
+   * - r
+     - X + H
+     - x[k] for k < X, else a(h[k - X])
+     - Wr[j0 + c][k] for k < X, else Ur[j0 + c][k - X]
+   * - z
+     - X + H
+     - as r
+     - as r, with Wz and Uz
+   * - rz
+     - X + H
+     - as r
+     - r weights of neuron j0 + c for c < n, z weights of neuron j0 + c - n for n <= c < 2n
+   * - nx
+     - X
+     - x[k]
+     - Wn[j0 + c][k]
+   * - nh
+     - H
+     - a(h[k])
+     - Un[j0 + c][k]
+
+Here ``x[k]`` is the INT8 input element and ``a(h)`` the state value rounded to INT8, both of the row in question.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - input x
+     - signed 8 bits
+   * - state h, gate outputs r, z, n
+     - signed 16 bits, Q1.14 (1.0 is 16384)
+   * - activation a(h)
+     - signed 8 bits, Q1.6
+   * - requantized sums
+     - signed 16 bits, Q3.12 (1.0 is 4096)
+   * - weights
+     - signed 8 bits
+   * - biases
+     - signed 32 bits
+   * - accumulators
+     - signed 32 bits; K is at most 768, so a sum of INT8 products never overflows
+   * - scale
+     - unsigned 16 bits, one per gate (registers ``GATE_R``, ``GATE_Z``, ``GATE_NX``, ``GATE_NH``)
+   * - shift
+     - 0 to 31, one per gate
+
+Rounding and saturation use two operators. ``rhe(v, m)`` divides the signed integer v by 2\ :sup:`m` and rounds half to even: with ``q = floor(v / 2^m)`` and ``rem = v - q 2^m``, the result is ``q + 1`` when ``rem > 2^(m-1)``, or when ``rem = 2^(m-1)`` and q is odd, and q otherwise. ``rhe(v, 0) = v``. ``sat16(v)`` clips to -32768..32767 and ``sat8(v)`` to -128..127.
+
+Gate arithmetic
+~~~~~~~~~~~~~~~
+
+Each pass result is requantized with the bias, scale and shift of its gate:
+
+``q = sat16(rhe((acc + bias) * scale, shift))``
+
+where ``acc + bias`` is formed in 33 bits and the product in 49 bits, so neither overflows. Then, for each row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Computed as
+   * - r
+     - ``sigmoid_pwl(q_r)``
+   * - z
+     - ``sigmoid_pwl(q_z)``
+   * - candidate input
+     - ``t = sat16(q_nx + rhe(r * q_nh, 14))``
+   * - n
+     - ``tanh_pwl(t)``
+   * - new state
+     - ``h' = sat16(n + rhe(z * (h - n), 14))``
+   * - activation
+     - ``a(h) = sat8(rhe(h, 8))``
+
+``h - n`` is formed in 17 bits. For a row that starts an utterance, h is 0 in both the activation and the blend. The new state of an idle row is 0.
+
+Piecewise-linear functions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+sigmoid and tanh are 32-segment piecewise-linear functions of a Q3.12 input q. The segment is ``i = floor(q / 2048) + 16`` (0 to 31) and the offset in the segment is ``d = q - (i - 16) 2048`` (0 to 2047). The output is
+
+``y = Y0[i] + rhe(S[i] * d, 11)``
+
+in Q1.14. The tables are given in the Tables page. They follow from the exact function f at the segment ends ``x_i = (i - 16) / 2``: ``Y0[i] = floor(f(x_i) 16384 + 1/2)`` and ``S[i] = Y0[i+1] - Y0[i]``, with ``Y0[32]`` taken at x = 8. The functions are continuous and never leave [0, 16384] (sigmoid) or [-16384, 16384] (tanh).
+
+Weight stream
+-------------
+
+The stream carries, for every step, the weights and biases of the whole layer, in group order and, within a group, in pass order. A pass is ``ceil(C / 2)`` bias words followed by ``ceil(K C / 8)`` weight words. Bias word *i* holds the bias of column 2i in bits 31:0 and of column 2i + 1 in bits 63:32, with zero for columns that do not exist or are unused. The bias of a column is br, bz, bnx or bnh of its neuron, as the pass gives. Weight byte ``b = k C + c`` of the pass is in word ``floor(b / 8)``, bits ``8 (b mod 8) + 7`` to ``8 (b mod 8)``. The last word of a pass is padded with zeros. ``weight_in_first`` is high on the first word of each step. The words of one step are
+
+``W(H, X, C) = sum over groups and passes of ( ceil(C / 2) + ceil(K C / 8) )``
+
+At H = X = 128 and C = 4 a step is 12,544 words.
+
+Weight chain
+~~~~~~~~~~~~
+
+Each engine drives ``weight_out_*`` exactly two cycles after ``weight_in_*`` and ``stall_out`` exactly two cycles after ``stall_in``, ORed with its own stall. These registers have no reset, so a reset of one engine never breaks its row. The chain latency is the same in every instance. The engine's own stall is high while the free space of its 512-word weight buffer is below ``STALL_LEVEL``. The reset value, 64 words, covers the round trip to the eighth engine of a row (two cycles of stall and two of data per engine, 32 cycles) with 32 cycles for the source's turnaround and the watermark.
+
+Framing
+~~~~~~~
+
+The engine counts the words of each step by the sizes in use (``SIZE_ACTIVE``) and C. After a core reset it is unframed and takes no word until a word with ``weight_in_first`` high, which becomes word 0 of a step. Framed, it checks every marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Action
+   * - marker after exactly W words of the step
+     - word 0 of the next step
+   * - word without marker after W words
+     - ``FRAMING`` set, the engine becomes unframed and takes no word until the next marker
+   * - marker before W words (misplaced)
+     - ``FRAMING`` set; the unfinished step restarts at this marker
+
+A restarted step uses the same frame, the same old state and the same row counts. Its weight words before the misplaced marker are discarded, together with any partial results, and nothing of it reaches state-out or the counters. Words are counted while the engine is idle too, so an idle engine keeps its framing.
+
+Frame in
+--------
+
+A frame is one header word followed by ``X / 8`` words for each active row. The header holds the row set of the step that takes the frame: bits 7:0 (``ACTIVE``) mark the active rows and bits 15:8 (``START``) the rows that start a new utterance with a zero state. Other bits are ignored, as are ``START`` bits of inactive rows. The data words follow in block order: for block m = 0 to X/8 - 1, one word for each active row in increasing row order, holding elements 8m to 8m + 7 of that row's input (element 8m + i in bits 8i + 7 to 8i). The frame loader transposes each block, with zero for inactive rows, so that frame memory word k holds element k of all eight rows.
+
+There are two frame buffers. A frame is loaded into the free buffer while the previous step runs. A buffer is free again once the step that took it has issued its last pass. ``frame_in_ready`` is low while no buffer is free, while a size change is pending (at the header only), and while the core is in reset.
+
+State out
+---------
+
+After every step with at least one active row, the engine sends its new state as 2H words. For neuron j, word 2j holds rows 0 to 3 and word 2j + 1 rows 4 to 7, row ``4 (w mod 2) + r`` in bits ``16 r + 15`` to ``16 r``. Idle rows are zero. ``state_out_last`` is high on the last word. The state of a step is sent once all of it is written, and it is sent while the next step runs.
+
+Scheduler
+---------
+
+A step starts when the engine reaches its first weight word and the previous step has issued all its passes. If a frame header has been accepted that no step has taken yet, the step takes that frame (and waits for its last word) and is an active step. Otherwise it is an idle step: it reads and drops its weight words at the stream's pace, reads and writes no state, and waits for neither frames nor state-out, so an idle engine never holds its row. A frame whose ``ACTIVE`` is zero also gives an idle step.
+
+Active steps read the state buffer that the previous active step wrote and write the other one. Three interlocks hold the feeds, by bubbles:
+
+- An active step reads no state word before the previous active step has written its last state word.
+- An active step writes into the buffer that holds the state of the active step two before it, so it issues no pass until state-out has sent that state.
+- An active step issues no pass before its frame has been loaded in full.
+
+Utterance counts
+~~~~~~~~~~~~~~~~
+
+Software queues the length in steps of each row's next utterance in ``QUEUE``\ *s*. When an active step ends (its last state word is written), the engine updates each of its active rows. A row in ``START`` takes the queued length L and clears the queue's valid bit; if the queue was empty it sets ``QUEUE_EMPTY`` and takes L = 0. Its remaining count becomes ``L - 1`` modulo 2\ :sup:`16`. A row not in ``START`` decrements its remaining count modulo 2\ :sup:`16`. A row whose count becomes 0 has ended its utterance and sets ``END``\ *s*, which raises ``irq`` when enabled. The frame DMA then starts the row's next utterance with a ``START`` bit. A length of 0 counts as 65,536 steps.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 888.9 ps
+     - 10 ns
+   * - ``axi_clk``
+     - 1,777.8 ps, rising with every other rising edge of ``clk``
+     - 10 ns
+
+The two clocks come from one source and are timed together as related clocks. The AXI4-Lite slave runs on ``axi_clk`` and reaches the register file in the core domain by a four-phase request and acknowledge handshake that is timed synchronously. Every AXI output and ``irq`` is driven by an ``axi_clk`` register next to its pin, because a core register launched on the ``clk`` edge between two ``axi_clk`` edges would leave -28 ps of the 890 ps output budget.
+
+Each reset is synchronized to its own clock by a two-stage synchronizer, and every other flip-flop takes it synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles, with both clocks running
+     - Clears the core: registers to their reset values, weight buffer empty and unframed, frames dropped, steps and state-out stopped. The state memories keep stale contents, so the first frame after a core reset must start every active row. The weight chain passes on unchanged. The AXI slave answers every accepted access with SLVERR and accepts no new address until the core is out of reset.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles, with both clocks running
+     - Clears the AXI slave and ``irq``. Responses not yet taken are lost. The core keeps running, and an access that the core has already begun completes there.
+
+While a reset is active, and for up to three cycles of its clock after its port rises, the ports behind it accept no transfer: ``frame_in_ready`` and ``state_out_valid`` are low, the weight buffer takes no word, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low (during either reset).
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are 1. Every flip-flop is on one of 16 scan chains, and no chain mixes the two clocks. Every clock gate takes ``scan_en`` on its test enable, and ``test_mode`` holds every SRAM disabled.
+
+Throughput
+----------
+
+A step at H = X = 128 and C = 4 is 32 groups of 768 cycles, 24,576 cycles of multiply-accumulate, against the limit of 25,300 cycles. Passes therefore follow one another with no bubble, and steps overlap: the next step's first pass starts as the last pass of the step before issues. The limit scales as ``25,300 x 4 / C`` for other column counts. At C = 6 the last group of H = 128 holds two neurons, and the merged rz pass brings the step to 16,640 cycles, below the scaled limit of 16,867.
+
+Verification
+------------
+
+The reference model computes every state-out word from the weights, biases, frames and registers, bit for bit. The testbench drives the ports only, and checks every state-out word against the model's. It reports ``FIGURE step_cycles N``, the time between two ``state_out_last`` words in steady state of the sustained workload at H = X = 128, with the DMA always ready.
