@@ -285,7 +285,7 @@ The registers are 32 bits wide, at 12-bit byte addresses on the AXI4-Lite port. 
      - ``QUEUE0`` to ``QUEUE7``
      - RW
      - 0
-     - [15:0] length in steps of the next utterance of row *s*, [31] valid (read only). A write sets valid
+     - [15:0] length in steps of the next utterance of row *s*, [31] valid (read only). A write sets valid, and a start of the row clears it and leaves the length
    * - 0x060 + 4\ *s*
      - ``REMAINING0`` to ``REMAINING7``
      - RO
@@ -302,7 +302,7 @@ Gate and size registers
 Size changes
 ~~~~~~~~~~~~
 
-A write to ``SIZE`` that changes H or X sets the size-change-pending bit in ``STATUS``. While it is set, ``frame_in_ready`` stays low at every frame start, so no frame is loaded with the old sizes. The new sizes are applied, and the bit cleared, at the first step marker that arrives while the engine is empty: no step running, no frame loaded or loading, no state waiting for state-out and the weight buffer empty. A write of the sizes already in use changes nothing. H must be a multiple of 8 from 8 to 512 and X a multiple of 8 from 8 to 256; other values are taken as written and give undefined results.
+A write to ``SIZE`` that changes H or X sets the size-change-pending bit in ``STATUS``. While it is set, ``frame_in_ready`` stays low at every frame start, so no frame is loaded with the old sizes. The new sizes are applied, and the bit cleared, at the first step marker that arrives while the engine is empty: no step running, no frame loaded or loading, no state waiting for state-out and the weight buffer empty. A write of the sizes already in use changes nothing. The state memories are not resized, so the first frame after a size change must start every active row. H must be a multiple of 8 from 8 to 512 and X a multiple of 8 from 8 to 256; other values are taken as written and give undefined results.
 
 Collisions
 ----------

@@ -128,7 +128,7 @@ sigmoid and tanh are 32-segment piecewise-linear functions of a Q3.12 input q. T
 
 ``y = Y0[i] + rhe(S[i] * d, 11)``
 
-in Q1.14. The tables are given in the Tables page. They follow from the exact function f at the segment ends ``x_i = (i - 16) / 2``: ``Y0[i] = floor(f(x_i) 16384 + 1/2)`` and ``S[i] = Y0[i+1] - Y0[i]``, with ``Y0[32]`` taken at x = 8. The functions are continuous and never leave [0, 16384] (sigmoid) or [-16384, 16384] (tanh).
+in Q1.14. The tables are given on the Activation tables page. They follow from the exact function f at the segment ends ``x_i = (i - 16) / 2``: ``Y0[i] = floor(f(x_i) 16384 + 1/2)`` and ``S[i] = Y0[i+1] - Y0[i]``, with ``Y0[32]`` taken at x = 8. The functions are continuous and never leave [0, 16384] (sigmoid) or [-16384, 16384] (tanh). Note that in the flat ends of tanh the rounded ends can give a slope of 0 next to a slope of 1.
 
 Weight stream
 -------------
@@ -178,7 +178,7 @@ After every step with at least one active row, the engine sends its new state as
 Scheduler
 ---------
 
-A step starts when the engine reaches its first weight word and the previous step has issued all its passes. If a frame header has been accepted that no step has taken yet, the step takes that frame (and waits for its last word) and is an active step. Otherwise it is an idle step: it reads and drops its weight words at the stream's pace, reads and writes no state, and waits for neither frames nor state-out, so an idle engine never holds its row. A frame whose ``ACTIVE`` is zero also gives an idle step.
+A step starts when the engine reaches its first weight word and the previous step has issued all its passes. If a frame header has been accepted that no step has taken yet, the step takes that frame (and waits for its last word) and is an active step. Otherwise it is an idle step: it reads and drops its weight words at the stream's pace, reads and writes no state, and waits for neither frames nor state-out, so an idle engine never holds its row. A frame whose ``ACTIVE`` is zero is the header alone and also gives an idle step, with no state-out and no change to the counts.
 
 Active steps read the state buffer that the previous active step wrote and write the other one. Three interlocks hold the feeds, by bubbles:
 
