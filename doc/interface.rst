@@ -331,4 +331,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - A misplaced step marker during a step
      - The step restarts at that marker with the same frame and the same old state, as given in the specification under Framing.
    * - A core reset while an AXI access is accepted and not yet answered
-     - The slave answers the access with SLVERR. A write may or may not have taken effect.
+     - The slave answers the access with SLVERR. A write may or may not have taken effect. An access counts as accepted once any of its channels (AW, W or AR) has been taken, and an address taken in the cycle in which the core reset begins is answered the same way.
+   * - A ``SIZE`` write and a frame header in the same or the next cycle
+     - The header may still be taken with the old sizes. That frame is used with the old sizes, and the new sizes apply once it has been consumed and the engine is empty.
+   * - A read address while a write response waits for ``s_axi_bready``
+     - The read may be served first. Responses on B and R are independent.

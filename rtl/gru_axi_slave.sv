@@ -56,6 +56,8 @@ module gru_axi_slave (
   logic read_ready;
   logic dispatch_write;
   logic dispatch_read;
+  logic write_failed;
+  logic read_failed;
   logic answer;
   logic answer_write;
   logic answer_read;
@@ -73,7 +75,7 @@ module gru_axi_slave (
   assign dispatch_write = handshake_idle & write_ready;
   assign dispatch_read = handshake_idle & read_ready & ~write_ready;
 
-  // Answer from the core, or SLVERR at once while the core is in reset
+  // Answer from the core, or SLVERR at once for an access that met a core reset
   always_comb begin
     answer = 1'b0;
     answer_write = 1'b0;
@@ -87,13 +89,33 @@ module gru_axi_slave (
       answer_write = request_write;
       answer_error = acknowledge_error;
       answer_data = acknowledge_data;
-    end else if (core_in_reset & (dispatch_write | dispatch_read)) begin
+    end else if (dispatch_write & (core_in_reset | write_failed)) begin
       answer = 1'b1;
-      answer_write = dispatch_write;
+      answer_write = 1'b1;
+    end else if (dispatch_read & (core_in_reset | read_failed)) begin
+      answer = 1'b1;
     end
   end
 
   assign answer_read = answer & ~answer_write;
+
+  // Mark held accesses that a core reset has met
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      write_failed <= 1'b0;
+      read_failed <= 1'b0;
+    end else begin
+      if (answer & answer_write)
+        write_failed <= 1'b0;
+      else if (core_in_reset & (write_address_held | write_data_held | aw_take | w_take))
+        write_failed <= 1'b1;
+
+      if (answer_read)
+        read_failed <= 1'b0;
+      else if (core_in_reset & (read_address_held | ar_take))
+        read_failed <= 1'b1;
+    end
+  end
 
   // Hold each channel until its access is answered
   always_ff @(posedge axi_clk) begin
