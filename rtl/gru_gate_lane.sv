@@ -44,6 +44,7 @@ module gru_gate_lane #(
   // Stage k holds the row whose sum was on the port k cycles before
   localparam int DEPTH = 16;
 
+  // Add a product rounded by 2^14, half to even, and saturate
   function automatic logic [15:0] round_add(logic [15:0] addend, logic [32:0] product);
     logic [19:0] total;
     logic        up;

@@ -131,17 +131,9 @@ module gru_weight_buffer #(
 
   assign empty = occupancy == '0;
 
-  // Hold back reads for a cycle after a rewind and refetch from the consumer
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rewind <= 1'b0;
-      rewind_span <= '0;
-    end else begin
-      rewind <= write_enable & step_restart;
-      rewind_span <= write_pointer - step_pointer;
-    end
-  end
-
+  // Rewind the read side too when the consumer has taken words of the aborted step
+  assign rewind = write_enable & step_restart;
+  assign rewind_span = write_pointer - step_pointer;
   assign consumed_span = consume_pointer - step_pointer;
   assign consumer_inside = (consumed_span != '0) & (consumed_span <= rewind_span);
 
@@ -157,8 +149,7 @@ module gru_weight_buffer #(
   assign read_enable = (read_pointer != write_pointer)
                        & (queue_credit < 3'(QUEUE_DEPTH))
                        & ~rewind
-                       & ~(write_enable & (write_target[0] == read_pointer[0]))
-                       & ~(accept & step_restart);
+                       & ~(write_enable & (write_target[0] == read_pointer[0]));
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
