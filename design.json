@@ -72,7 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=small",
+      "+test=large",
+      "+test=idle",
+      "+test=utterances",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=resets",
+      "+test=framing",
+      "+test=sizechange",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -204,7 +204,7 @@ Handshakes
 
 Every valid/ready port follows the AXI4-Stream rule: a word moves in a cycle where valid and ready are both high, valid never waits for ready, and once valid is high the word and valid hold until the word moves. ``frame_in_ready`` may depend only on the engine's own state, never on ``frame_in_valid`` in the same cycle.
 
-The weight stream has no ready. A word moves in every cycle where ``weight_in_valid`` is high. The source must stop sending within the stall threshold (register ``STALL_LEVEL``) of the cycle in which ``stall_out`` of the first engine rises, counted in words.
+The weight stream has no ready. A word moves in every cycle where ``weight_in_valid`` is high. ``weight_in_data`` and ``weight_in_first`` are ignored while ``weight_in_valid`` is low. The source must stop sending within the stall threshold (register ``STALL_LEVEL``) of the cycle in which ``stall_out`` of the first engine rises, counted in words.
 
 The pass-through registers of the weight chain have no reset. ``weight_out_*`` equals ``weight_in_*`` of two cycles before and ``stall_out`` equals ``stall_in`` of two cycles before ORed with the engine's own stall of two cycles before, in every cycle, also during and after either reset.
 

@@ -161,7 +161,7 @@ The engine counts the words of each step by the sizes in use (``SIZE_ACTIVE``) a
    * - marker before W words (misplaced)
      - ``FRAMING`` set; the unfinished step restarts at this marker
 
-A restarted step uses the same frame, the same old state and the same row counts. Its weight words before the misplaced marker are discarded, together with any partial results, and nothing of it reaches state-out or the counters. Words are counted while the engine is idle too, so an idle engine keeps its framing.
+A restarted step uses the same frame, the same old state, the same row counts and the gate settings copied at its first start. Its weight words before the misplaced marker are discarded, together with any partial results, and nothing of it reaches state-out or the counters. Words are counted while the engine is idle too, so an idle engine keeps its framing.
 
 Frame in
 --------
@@ -219,12 +219,12 @@ Each reset is synchronized to its own clock by a two-stage synchronizer, and eve
      - Effect
    * - ``rst_n``
      - 8 ``clk`` cycles, with both clocks running
-     - Clears the core: registers to their reset values, weight buffer empty and unframed, frames dropped, steps and state-out stopped. The state memories keep stale contents, so the first frame after a core reset must start every active row. The weight chain passes on unchanged. The AXI slave answers every accepted access with SLVERR and accepts no new address until the core is out of reset.
+     - Clears the core: registers to their reset values, weight buffer empty and unframed, frames dropped, steps and state-out stopped. The state memories keep stale contents, so the first frame after a core reset must start every active row. The weight chain passes on unchanged. The AXI slave sees the core reset at most three ``clk`` cycles after ``rst_n`` falls. An access that the core has answered by then completes with its normal response, and every other accepted access is answered with SLVERR. No new address is accepted until the core is out of reset.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles, with both clocks running
      - Clears the AXI slave and ``irq``. Responses not yet taken are lost. The core keeps running, and an access that the core has already begun completes there.
 
-While a reset is active, and for up to three cycles of its clock after its port rises, the ports behind it accept no transfer: ``frame_in_ready`` and ``state_out_valid`` are low, the weight buffer takes no word, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low (during either reset).
+From at most three cycles of its clock after a reset port falls until up to three cycles after it rises, the ports behind it accept no transfer: ``frame_in_ready`` and ``state_out_valid`` are low, the weight buffer takes no word, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low (during either reset).
 
 The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are 1. Every flip-flop is on one of 16 scan chains, and no chain mixes the two clocks. Every clock gate takes ``scan_en`` on its test enable, and ``test_mode`` holds every SRAM disabled.
 
