@@ -302,7 +302,7 @@ Gate and size registers
 Size changes
 ~~~~~~~~~~~~
 
-A write to ``SIZE`` that changes H or X sets the size-change-pending bit in ``STATUS``. While it is set, ``frame_in_ready`` stays low at every frame start, so no frame is loaded with the old sizes. The new sizes are applied, and the bit cleared, at the first step marker that arrives while the engine is empty: no step running, no frame loaded or loading, no state waiting for state-out and the weight buffer empty. A write of the sizes already in use changes nothing. The state memories are not resized, so the first frame after a size change must start every active row. H must be a multiple of 8 from 8 to 512 and X a multiple of 8 from 8 to 256; other values are taken as written and give undefined results.
+A write to ``SIZE`` that changes H or X sets the size-change-pending bit in ``STATUS``. While it is set, ``frame_in_ready`` stays low at every frame start, so no frame is loaded with the old sizes. The new sizes are applied, and the bit cleared, at the first step marker that arrives while the engine is empty: no active step in flight, no frame held, state-out idle and the gate unit idle. Idle steps and words in the weight buffer do not count, because they can only belong to idle steps, and the marker that applies the new sizes drops them. This also lets an engine that was reset while the stream runs take new sizes at its first marker, where it would otherwise find every marker misplaced under the reset sizes. A write of the sizes already in use changes nothing. The state memories are not resized, so the first frame after a size change must start every active row. H must be a multiple of 8 from 8 to 512 and X a multiple of 8 from 8 to 256; other values are taken as written and give undefined results.
 
 Collisions
 ----------

@@ -75,7 +75,8 @@ module dewberry_gru #(
   logic [2:0]  tail_bytes_hidden;
   logic [3:0]  steps_written;
   logic        restart;
-  logic        buffer_empty;
+  logic        discard;
+  logic        active_running;
   logic        head_valid;
   logic [63:0] head_data;
   logic        head_pop;
@@ -240,7 +241,8 @@ module dewberry_gru #(
     .word_first       (word_first)
   );
 
-  assign engine_empty = ~step_running & loader_empty & ~out_busy & buffer_empty & ~gate_busy;
+  // Idle steps do not hold back a size change, because their words can be dropped
+  assign engine_empty = ~active_running & loader_empty & ~out_busy & ~gate_busy;
 
   gru_weight_buffer #(
     .COLUMNS (COLUMNS)
@@ -248,6 +250,7 @@ module dewberry_gru #(
     .clk                 (clk),
     .reset               (reset),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .word_data           (word_data),
     .word_valid          (word_valid),
     .word_first          (word_first),
@@ -269,7 +272,7 @@ module dewberry_gru #(
     .tail_bytes_hidden   (tail_bytes_hidden),
     .steps_written       (steps_written),
     .restart             (restart),
-    .empty               (buffer_empty),
+    .discard             (discard),
     .head_valid          (head_valid),
     .head_data           (head_data),
     .head_pop            (head_pop)
@@ -395,6 +398,7 @@ module dewberry_gru #(
     .reset                 (reset),
     .steps_written         (steps_written),
     .restart               (restart),
+    .discard               (discard),
     .active_hidden         (active_hidden),
     .active_input          (active_input),
     .weight_words_long     (weight_words_long),
@@ -462,7 +466,8 @@ module dewberry_gru #(
     .step_end              (step_end),
     .last_active           (last_active),
     .remaining             (remaining),
-    .step_running          (step_running)
+    .step_running          (step_running),
+    .active_running        (active_running)
   );
 
   // Feeds
@@ -471,6 +476,7 @@ module dewberry_gru #(
   ) u_column_feed (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .pass_valid     (column_pass_valid),
     .pass_ready     (column_pass_ready),
     .pass_drop      (column_pass_drop),
@@ -500,47 +506,50 @@ module dewberry_gru #(
   );
 
   gru_row_feed u_row_feed (
-    .clk                (clk),
-    .reset              (reset),
-    .pass_valid         (row_pass_valid),
-    .pass_ready         (row_pass_ready),
-    .pass_frame_count   (row_pass_frame_count),
-    .pass_state_count   (row_pass_state_count),
-    .pass_frame_buffer  (row_pass_frame_buffer),
-    .pass_state_buffer  (row_pass_state_buffer),
-    .pass_active        (row_pass_active),
-    .pass_start         (row_pass_start),
-    .pass_hold          (row_pass_hold),
-    .pass_neuron        (row_pass_neuron),
-    .pass_count         (row_pass_count),
-    .pass_group_odd     (row_pass_group_odd),
-    .pass_index         (row_pass_index),
-    .pass_step_last     (row_pass_step_last),
-    .ended_count        (ended_count),
-    .sent_count         (sent_count),
-    .latest_index       (latest_index),
-    .frame_complete     (taken_complete),
-    .flush              (feed_flush),
-    .frame_read_valid   (frame_read_valid),
-    .frame_read_buffer  (frame_read_buffer),
-    .frame_read_address (frame_read_address),
-    .frame_read_data    (frame_read_data),
-    .state_read_valid   (state_read_valid),
-    .state_read_buffer  (state_read_buffer),
-    .state_read_address (state_read_address),
-    .state_read_data    (state_read_data),
-    .weight_ready       (weight_ready),
-    .issue              (issue),
-    .issue_last         (issue_last),
-    .step_issued        (step_issued),
-    .row_act            (row_act),
-    .row_valid          (row_valid),
-    .row_first          (row_first),
-    .row_last           (row_last),
-    .hold_valid         (hold_valid),
-    .hold_bank          (hold_bank),
-    .hold_lane          (hold_lane),
-    .hold_word          (hold_word)
+    .clk                   (clk),
+    .reset                 (reset),
+    .scan_en               (scan_en),
+    .pass_valid            (row_pass_valid),
+    .pass_ready            (row_pass_ready),
+    .pass_frame_count      (row_pass_frame_count),
+    .pass_state_count      (row_pass_state_count),
+    .pass_frame_buffer     (row_pass_frame_buffer),
+    .pass_state_buffer     (row_pass_state_buffer),
+    .pass_active           (row_pass_active),
+    .pass_start            (row_pass_start),
+    .pass_hold             (row_pass_hold),
+    .pass_neuron           (row_pass_neuron),
+    .pass_count            (row_pass_count),
+    .pass_group_odd        (row_pass_group_odd),
+    .pass_index            (row_pass_index),
+    .pass_step_last        (row_pass_step_last),
+    .ended_count           (ended_count),
+    .sent_count            (sent_count),
+    .latest_index          (latest_index),
+    .frame_complete        (taken_complete),
+    .flush                 (feed_flush),
+    .frame_read_valid      (frame_read_valid),
+    .frame_read_buffer     (frame_read_buffer),
+    .frame_read_address    (frame_read_address),
+    .frame_read_data       (frame_read_data),
+    .frame_read_data_valid (frame_read_data_valid),
+    .state_read_valid      (state_read_valid),
+    .state_read_buffer     (state_read_buffer),
+    .state_read_address    (state_read_address),
+    .state_read_data       (state_read_data),
+    .state_read_data_valid (state_read_data_valid),
+    .weight_ready          (weight_ready),
+    .issue                 (issue),
+    .issue_last            (issue_last),
+    .step_issued           (step_issued),
+    .row_act               (row_act),
+    .row_valid             (row_valid),
+    .row_first             (row_first),
+    .row_last              (row_last),
+    .hold_valid            (hold_valid),
+    .hold_bank             (hold_bank),
+    .hold_lane             (hold_lane),
+    .hold_word             (hold_word)
   );
 
   // Array and gate unit

@@ -5,6 +5,7 @@ module gru_column_feed #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   input  logic                   pass_valid,
   output logic                   pass_ready,
@@ -59,12 +60,12 @@ module gru_column_feed #(
     logic          last;
   } record_t;
 
-  record_t [1:0] record_queue;
-  logic    [1:0] record_count;
-  logic          record_head;
-  logic          record_tail;
   record_t       record_new;
   record_t       current;
+  record_t       spare;
+  logic          current_valid;
+  logic          spare_valid;
+  logic          record_push;
   logic          record_pop;
 
   logic [9:0]    word_index;
@@ -101,6 +102,9 @@ module gru_column_feed #(
   logic [BYTE_DEPTH-1:0][7:0] byte_data;
   logic [COUNT_BITS-1:0]      byte_count;
   logic [COUNT_BITS-1:0]      byte_count_next;
+  logic [BYTE_DEPTH:0]        byte_fill;
+  logic [BYTE_DEPTH:0]        byte_fill_used;
+  logic [BYTE_DEPTH:0]        byte_fill_next;
   logic [BYTE_DEPTH-1:0][7:0] keep_bytes;
   logic [BYTE_DEPTH-1:0][7:0] shift_bytes;
 
@@ -121,26 +125,27 @@ module gru_column_feed #(
   assign record_new.buffer = pass_buffer;
   assign record_new.last = pass_last;
 
-  assign pass_ready = record_count != 2'd2;
-  assign current = record_queue[record_head];
-
-  always_ff @(posedge clk) begin
-    if (pass_valid & pass_ready)
-      record_queue[record_tail] <= record_new;
-  end
+  // Two records, the one in use held in its own register so that its fields need no select
+  assign pass_ready = ~spare_valid;
+  assign record_push = pass_valid & pass_ready;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      record_count <= '0;
-      record_head <= 1'b0;
-      record_tail <= 1'b0;
+      current_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (pass_valid & pass_ready)
-        record_tail <= ~record_tail;
-      if (record_pop)
-        record_head <= ~record_head;
-      record_count <= record_count + 2'(pass_valid & pass_ready) - 2'(record_pop);
+      if (record_pop || !current_valid)
+        current_valid <= spare_valid | record_push;
+      spare_valid <= (current_valid & ~record_pop) ? (spare_valid | record_push)
+                                                   : (spare_valid & record_push);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_pop || !current_valid)
+      current <= spare_valid ? spare : record_new;
+    if (record_push && (spare_valid || (current_valid && !record_pop)))
+      spare <= record_new;
   end
 
   // Take words: biases into the descriptor, weights into the byte queue
@@ -151,7 +156,7 @@ module gru_column_feed #(
 
   always_comb begin
     word_take = 1'b0;
-    if (record_count != 2'd0 && head_valid && !hold && !flush) begin
+    if (current_valid && head_valid && !hold && !flush) begin
       if (current.drop)
         word_take = 1'b1;
       else if (in_bias)
@@ -177,26 +182,52 @@ module gru_column_feed #(
   // Descriptor queue, built in place from the bias words
   assign desc_push = take_bias & last_bias;
 
-  always_ff @(posedge clk) begin
-    if (take_bias) begin
-      for (int i = 0; i < BIAS_WORDS; i++) begin
-        if (word_index == 10'(i)) begin
-          desc_queue[desc_tail].bias[(2 * i) % COLUMNS] <= head_data[31:0];
-          if (2 * i + 1 < COLUMNS)
-            desc_queue[desc_tail].bias[(2 * i + 1) % COLUMNS] <= head_data[63:32];
-        end
-      end
+  for (genvar e = 0; e < 2; e++) begin : g_desc
+    logic   fields_clk;
+    record_t fields;
+
+    gru_clock_gate u_fields_gate (
+      .clk       (clk),
+      .enable    (desc_push & (desc_tail == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      fields <= current;
     end
-    if (desc_push) begin
-      desc_queue[desc_tail].kind <= current.kind;
-      desc_queue[desc_tail].neuron <= current.neuron;
-      desc_queue[desc_tail].count <= current.count;
-      desc_queue[desc_tail].group_odd <= current.group_odd;
-      desc_queue[desc_tail].gate_a <= current.gate_a;
-      desc_queue[desc_tail].gate_b <= current.gate_b;
-      desc_queue[desc_tail].active <= current.active;
-      desc_queue[desc_tail].buffer <= current.buffer;
-      desc_queue[desc_tail].last <= current.last;
+
+    assign desc_queue[e].kind = fields.kind;
+    assign desc_queue[e].neuron = fields.neuron;
+    assign desc_queue[e].count = fields.count;
+    assign desc_queue[e].group_odd = fields.group_odd;
+    assign desc_queue[e].gate_a = fields.gate_a;
+    assign desc_queue[e].gate_b = fields.gate_b;
+    assign desc_queue[e].active = fields.active;
+    assign desc_queue[e].buffer = fields.buffer;
+    assign desc_queue[e].last = fields.last;
+
+    for (genvar i = 0; i < BIAS_WORDS; i++) begin : g_bias
+      logic        bias_clk;
+      logic [31:0] bias_low;
+      logic [31:0] bias_high;
+
+      gru_clock_gate u_bias_gate (
+        .clk       (clk),
+        .enable    (take_bias & (desc_tail == 1'(e)) & (word_index == 10'(i))),
+        .scan_en   (scan_en),
+        .gated_clk (bias_clk)
+      );
+
+      always_ff @(posedge bias_clk) begin
+        bias_low <= head_data[31:0];
+        bias_high <= head_data[63:32];
+      end
+
+      assign desc_queue[e].bias[2 * i] = bias_low;
+      if (2 * i + 1 < COLUMNS) begin : g_odd
+        assign desc_queue[e].bias[2 * i + 1] = bias_high;
+      end
     end
   end
 
@@ -240,15 +271,17 @@ module gru_column_feed #(
     end
   end
 
-  // Byte queue: both outcomes of the issue are formed, then selected
+  // Byte queue: both outcomes of the issue are formed, then selected.
+  // The head word is written past the count in every cycle, because bytes
+  // there are unused until the count moves over them.
   always_comb begin
     for (int p = 0; p < BYTE_DEPTH; p++) begin
       keep_bytes[p] = byte_data[p];
       shift_bytes[p] = (p + COLUMNS < BYTE_DEPTH) ? byte_data[(p + COLUMNS) % BYTE_DEPTH] : 8'd0;
       for (int i = 0; i < 8; i++) begin
-        if (p >= i && take_weight && byte_count == COUNT_BITS'(p - i))
+        if (p >= i && byte_fill[p - i])
           keep_bytes[p] = head_data[8 * i +: 8];
-        if (p + COLUMNS >= i && take_weight && byte_count == COUNT_BITS'(p - i + COLUMNS))
+        if (p + COLUMNS >= i && p - i + COLUMNS <= BYTE_DEPTH && byte_fill[(p - i + COLUMNS) % (BYTE_DEPTH + 1)])
           shift_bytes[p] = head_data[8 * i +: 8];
       end
     end
@@ -261,15 +294,22 @@ module gru_column_feed #(
     byte_data <= issue ? shift_bytes : keep_bytes;
   end
 
+  // Keep the count also as a one-hot fill position, which selects the bytes without a decoder
+  assign byte_fill_used = issue ? (byte_fill >> COLUMNS) : byte_fill;
+  assign byte_fill_next = take_weight ? (byte_fill_used << push_bytes) : byte_fill_used;
+
   always_ff @(posedge clk) begin
-    if (reset || flush)
+    if (reset || flush) begin
       byte_count <= '0;
-    else
+      byte_fill <= (BYTE_DEPTH + 1)'(1);
+    end else begin
       byte_count <= byte_count_next;
+      byte_fill <= byte_fill_next;
+    end
   end
 
   assign weight_ready = byte_count >= COUNT_BITS'(COLUMNS);
-  assign busy = (record_count != 2'd0) | (byte_count != '0) | (desc_count != 2'd0);
+  assign busy = current_valid | (byte_count != '0) | (desc_count != 2'd0);
 
   // Issue and skew, column c delayed by c cycles
   always_comb begin
@@ -293,6 +333,8 @@ module gru_column_feed #(
   // Invariants
   byte_queue_bounded : assert property (@(posedge clk) disable iff (reset)
     32'(byte_count) <= BYTE_DEPTH);
+  byte_fill_matches : assert property (@(posedge clk) disable iff (reset)
+    byte_fill == ((BYTE_DEPTH + 1)'(1) << byte_count));
   issue_has_bytes : assert property (@(posedge clk) disable iff (reset)
     !issue || weight_ready);
   last_has_descriptor : assert property (@(posedge clk) disable iff (reset)

@@ -3,6 +3,7 @@
 module gru_row_feed (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
 
   input  logic               pass_valid,
   output logic               pass_ready,
@@ -29,11 +30,13 @@ module gru_row_feed (
   output logic               frame_read_buffer,
   output logic [7:0]         frame_read_address,
   input  logic [63:0]        frame_read_data,
+  input  logic               frame_read_data_valid,
 
   output logic               state_read_valid,
   output logic               state_read_buffer,
   output logic [8:0]         state_read_address,
   input  logic [127:0]       state_read_data,
+  input  logic               state_read_data_valid,
 
   input  logic               weight_ready,
   output logic               issue,
@@ -279,25 +282,44 @@ module gru_row_feed (
       hold_valid <= meta_data.valid & meta_data.hold & ~flush;
   end
 
-  always_ff @(posedge clk) begin
-    if (meta_data.valid & meta_data.hold) begin
-      hold_bank <= meta_data.hold_bank;
-      hold_lane <= meta_data.hold_lane;
-      hold_word <= masked_state;
-    end
+  logic hold_clk;
+
+  gru_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (meta_data.valid & meta_data.hold),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_bank <= meta_data.hold_bank;
+    hold_lane <= meta_data.hold_lane;
+    hold_word <= masked_state;
   end
 
   // Activation queue
   assign fifo_push = meta_data.valid;
   assign head = fifo[fifo_head];
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_tail].act <= arrival_act;
-      fifo[fifo_tail].first <= meta_data.first;
-      fifo[fifo_tail].last <= meta_data.last;
-      fifo[fifo_tail].step_last <= meta_data.step_last;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_fifo
+    logic   entry_clk;
+    entry_t entry;
+
+    gru_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (fifo_push & (fifo_tail == 3'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry.act <= arrival_act;
+      entry.first <= meta_data.first;
+      entry.last <= meta_data.last;
+      entry.step_last <= meta_data.step_last;
     end
+
+    assign fifo[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -390,6 +412,10 @@ module gru_row_feed (
   end
 
   // Invariants
+  frame_data_aligned : assert property (@(posedge clk) disable iff (reset)
+    !(meta_data.valid && !meta_data.state) || frame_read_data_valid);
+  state_data_aligned : assert property (@(posedge clk) disable iff (reset)
+    !(meta_data.valid && meta_data.state) || state_read_data_valid);
   fifo_bounded : assert property (@(posedge clk) disable iff (reset)
     !(fifo_push && fifo_count == 3'(DEPTH) && !issue));
 

@@ -8,6 +8,7 @@ module gru_sequencer #(
 
   input  logic [3:0]        steps_written,
   input  logic              restart,
+  input  logic              discard,
   input  logic [9:0]        active_hidden,
   input  logic [8:0]        active_input,
   input  logic [9:0]        weight_words_long,
@@ -84,7 +85,8 @@ module gru_sequencer #(
   output logic              step_end,
   output logic [7:0]        last_active,
   output logic [7:0][15:0]  remaining,
-  output logic              step_running
+  output logic              step_running,
+  output logic              active_running
 );
 
   import gru_pkg::*;
@@ -154,7 +156,7 @@ module gru_sequencer #(
   // Start a step when its first word is in the buffer
   assign step_waiting = steps_written != steps_started;
   assign take_allowed = (started_count - ended_count) < 3'd3;
-  assign step_begin = (gen_state == GEN_IDLE) & step_waiting & ~restart
+  assign step_begin = (gen_state == GEN_IDLE) & step_waiting & ~restart & ~discard
                       & (~frame_available | take_allowed);
   assign frame_take = step_begin & frame_available;
   assign begin_active = frame_take & (frame_active != 8'd0);
@@ -166,6 +168,8 @@ module gru_sequencer #(
       state_buffer <= 1'b0;
       step_active <= 1'b0;
       last_active <= '0;
+    end else if (discard) begin
+      steps_started <= steps_written - 4'd1;
     end else if (step_begin) begin
       steps_started <= steps_started + 4'd1;
       step_active <= begin_active;
@@ -223,6 +227,8 @@ module gru_sequencer #(
       group_neuron <= '0;
       group_odd <= 1'b0;
       step_pushed <= 1'b0;
+    end else if (discard) begin
+      gen_state <= GEN_IDLE;
     end else if (restart) begin
       gen_state <= GEN_ABORT;
     end else if (gen_state == GEN_ABORT) begin
@@ -324,7 +330,7 @@ module gru_sequencer #(
 
   assign abort_ready = (gen_state == GEN_ABORT)
                        & (row_pending == 3'(step_active & step_pushed));
-  assign feed_flush = abort_ready & ~restart;
+  assign feed_flush = (abort_ready & ~restart) | discard;
   assign column_hold = (gen_state == GEN_ABORT) | restart;
 
   // Release frames in the order they were taken, never in a take cycle
@@ -416,6 +422,7 @@ module gru_sequencer #(
   end
 
   assign step_running = (gen_state != GEN_IDLE) | column_busy | (started_count != ended_count);
+  assign active_running = started_count != ended_count;
 
   // Protocol checks
   release_in_order : assert property (@(posedge clk) disable iff (reset)
@@ -424,6 +431,8 @@ module gru_sequencer #(
     (started_count - ended_count) <= 3'd3);
   state_out_bounded : assert property (@(posedge clk) disable iff (reset)
     (ended_count - sent_count) <= 3'd2);
+  discard_when_idle : assert property (@(posedge clk) disable iff (reset)
+    !discard || (row_pending == 3'd0));
   end_needs_step : assert property (@(posedge clk) disable iff (reset)
     !wb_done || (started_count != ended_count));
 

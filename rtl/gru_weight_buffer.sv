@@ -6,6 +6,7 @@ module gru_weight_buffer #(
   input  logic        clk,
   input  logic        reset,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [63:0] word_data,
   input  logic        word_valid,
@@ -30,7 +31,7 @@ module gru_weight_buffer #(
 
   output logic [3:0]  steps_written,
   output logic        restart,
-  output logic        empty,
+  output logic        discard,
 
   output logic        head_valid,
   output logic [63:0] head_data,
@@ -42,6 +43,8 @@ module gru_weight_buffer #(
   logic        accept;
   logic        step_begin;
   logic        step_restart;
+  logic        apply_size;
+  logic        skip;
 
   logic [9:0]  write_pointer;
   logic [9:0]  step_pointer;
@@ -54,8 +57,6 @@ module gru_weight_buffer #(
   logic [9:0]  write_target;
   logic        read_enable;
   logic        rewind;
-  logic [9:0]  rewind_span;
-  logic [9:0]  consumed_span;
   logic        consumer_inside;
 
   logic [1:0]  bank_enable;
@@ -88,6 +89,7 @@ module gru_weight_buffer #(
     .accept              (accept),
     .step_begin          (step_begin),
     .restart             (step_restart),
+    .apply_size          (apply_size),
     .framing_error       (framing_error),
     .framed              (framed),
     .active_hidden       (active_hidden),
@@ -101,11 +103,16 @@ module gru_weight_buffer #(
     .tail_bytes_hidden   (tail_bytes_hidden)
   );
 
-  // Write side: a misplaced marker rewinds to the start of its step
+  // Write side
+  // A misplaced marker overwrites the start of its step while the consumer
+  // has not reached that step. Once the consumer is inside the step, the start
+  // may already be overwritten, so the marker is written in turn and the
+  // consumer skips to it.
   assign occupancy = write_pointer - consume_pointer;
   assign full = occupancy[9];
   assign write_enable = accept & (step_restart | ~full);
-  assign write_target = step_restart ? step_pointer : write_pointer;
+  assign write_target = (step_restart & ~consumer_inside) ? step_pointer : write_pointer;
+  assign skip = write_enable & ((step_restart & consumer_inside) | apply_size);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -114,11 +121,21 @@ module gru_weight_buffer #(
       steps_written <= '0;
     end else if (write_enable) begin
       write_pointer <= write_target + 10'd1;
-      if (step_begin) begin
+      if (step_begin || skip)
         step_pointer <= write_pointer;
+      if (step_begin)
         steps_written <= steps_written + 4'd1;
-      end
     end
+  end
+
+  // Note when the consumer takes the first word of the step being written
+  always_ff @(posedge clk) begin
+    if (reset)
+      consumer_inside <= 1'b0;
+    else if (write_enable && (step_begin || step_restart))
+      consumer_inside <= 1'b0;
+    else if (queue_pop && consume_pointer == step_pointer)
+      consumer_inside <= 1'b1;
   end
 
   // Own stall from the free space
@@ -129,19 +146,18 @@ module gru_weight_buffer #(
       own_stall <= (11'd512 - 11'(occupancy)) < 11'(stall_level);
   end
 
-  assign empty = occupancy == '0;
-
-  // Rewind the read side too when the consumer has taken words of the aborted step
-  assign rewind = write_enable & step_restart;
-  assign rewind_span = write_pointer - step_pointer;
-  assign consumed_span = consume_pointer - step_pointer;
-  assign consumer_inside = (consumed_span != '0) & (consumed_span <= rewind_span);
+  // Refetch after a misplaced marker, and restart the consumer if it is inside the step.
+  // New sizes drop every buffered word, which can only belong to idle steps.
+  assign rewind = write_enable & (step_restart | apply_size);
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       restart <= 1'b0;
-    else
-      restart <= rewind & consumer_inside;
+      discard <= 1'b0;
+    end else begin
+      restart <= write_enable & step_restart & consumer_inside;
+      discard <= write_enable & apply_size;
+    end
   end
 
   // Read ahead from the bank that the stream is not writing
@@ -205,9 +221,22 @@ module gru_weight_buffer #(
   assign head_data = queue_data[queue_head];
   assign queue_pop = head_pop & head_valid;
 
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue_data[queue_tail] <= bank_data[bank_delay[1]];
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    gru_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (queue_push & (queue_tail == 3'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= bank_data[bank_delay[1]];
+    end
+
+    assign queue_data[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -234,8 +263,8 @@ module gru_weight_buffer #(
       read_pointer <= '0;
       consume_pointer <= '0;
     end else if (rewind) begin
-      read_pointer <= consumer_inside ? step_pointer : consume_pointer;
-      consume_pointer <= consumer_inside ? step_pointer : consume_pointer;
+      read_pointer <= skip ? write_pointer : consume_pointer;
+      consume_pointer <= skip ? write_pointer : consume_pointer;
     end else begin
       if (read_enable)
         read_pointer <= read_pointer + 10'd1;

@@ -16,6 +16,7 @@ module gru_weight_framer #(
   output logic       accept,
   output logic       step_begin,
   output logic       restart,
+  output logic       apply_size,
   output logic       framing_error,
   output logic       framed,
 
@@ -55,7 +56,9 @@ module gru_weight_framer #(
   logic [2:0]  derived_tail_long;
   logic [2:0]  derived_tail_input;
   logic [2:0]  derived_tail_hidden;
-  logic        apply_size;
+  logic [9:0]  derived_last_long;
+  logic [9:0]  derived_last_input;
+  logic [9:0]  derived_last_hidden;
 
   logic [9:0]  last_word_long;
   logic [9:0]  last_word_input;
@@ -97,6 +100,9 @@ module gru_weight_framer #(
     derived_tail_long <= product_long[2:0];
     derived_tail_input <= product_input[2:0];
     derived_tail_hidden <= product_hidden[2:0];
+    derived_last_long <= 10'((product_long + 13'd7) >> 3) + 10'(BIAS_WORDS - 1);
+    derived_last_input <= 10'((product_input + 13'd7) >> 3) + 10'(BIAS_WORDS - 1);
+    derived_last_hidden <= 10'((product_hidden + 13'd7) >> 3) + 10'(BIAS_WORDS - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -107,7 +113,7 @@ module gru_weight_framer #(
   end
 
   // Apply new sizes at a marker that finds the engine empty
-  assign apply_size = word_valid & word_first & engine_empty & size_pending;
+  assign apply_size = word_valid & word_first & engine_empty & size_pending & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -119,6 +125,9 @@ module gru_weight_framer #(
       tail_bytes_long <= 3'((256 * COLUMNS) % 8);
       tail_bytes_input <= 3'((128 * COLUMNS) % 8);
       tail_bytes_hidden <= 3'((128 * COLUMNS) % 8);
+      last_word_long <= 10'((256 * COLUMNS + 7) / 8 + BIAS_WORDS - 1);
+      last_word_input <= 10'((128 * COLUMNS + 7) / 8 + BIAS_WORDS - 1);
+      last_word_hidden <= 10'((128 * COLUMNS + 7) / 8 + BIAS_WORDS - 1);
     end else if (apply_size) begin
       active_hidden <= derived_hidden;
       active_input <= derived_input;
@@ -128,12 +137,11 @@ module gru_weight_framer #(
       tail_bytes_long <= derived_tail_long;
       tail_bytes_input <= derived_tail_input;
       tail_bytes_hidden <= derived_tail_hidden;
+      last_word_long <= derived_last_long;
+      last_word_input <= derived_last_input;
+      last_word_hidden <= derived_last_hidden;
     end
   end
-
-  assign last_word_long = weight_words_long + 10'(BIAS_WORDS - 1);
-  assign last_word_input = weight_words_input + 10'(BIAS_WORDS - 1);
-  assign last_word_hidden = weight_words_hidden + 10'(BIAS_WORDS - 1);
 
   // Classify the word against the count
   always_comb begin
@@ -151,7 +159,8 @@ module gru_weight_framer #(
         framing_error = ~word_first;
       end else begin
         accept = 1'b1;
-        restart = word_first;
+        step_begin = word_first & apply_size;
+        restart = word_first & ~apply_size;
         framing_error = word_first;
       end
     end
