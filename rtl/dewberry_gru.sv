@@ -190,6 +190,7 @@ module dewberry_gru #(
   logic [127:0] wb_data;
   logic        wb_last;
   logic        gate_busy;
+  logic        gate_busy_late;
 
   // State memory and state-out
   logic        state_read_valid;
@@ -241,8 +242,18 @@ module dewberry_gru #(
     .word_first       (word_first)
   );
 
+  // Register the gate unit's busy flag, which is a wide OR of lane valid bits. It can only
+  // rise while an active step is running and falls after the step's last write, so the
+  // cycle of delay never shows an empty engine that is not.
+  always_ff @(posedge clk) begin
+    if (reset)
+      gate_busy_late <= 1'b0;
+    else
+      gate_busy_late <= gate_busy;
+  end
+
   // Idle steps do not hold back a size change, because their words can be dropped
-  assign engine_empty = ~active_running & loader_empty & ~out_busy & ~gate_busy;
+  assign engine_empty = ~active_running & loader_empty & ~out_busy & ~gate_busy_late;
 
   gru_weight_buffer #(
     .COLUMNS (COLUMNS)

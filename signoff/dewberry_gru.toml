@@ -4,17 +4,17 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/dewberry_gru/base/1_synth.v"
+synth = "build/flow/results/asap7/dewberry_gru/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dewberry_gru/base/6_final.odb"
 gds = "build/flow/results/asap7/dewberry_gru/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/constraints/dewberry_gru.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
+sdc = ["flow/constraints/dewberry_gru.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -41,3 +41,25 @@ reason = "test controls, held constant in every mode"
 
 [power]
 workload = "test=workload"
+
+# Test controls are static in functional use, so they take no outside delay
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+
+# Scan data ports, half of the core period outside
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# Shift mode keeps the functional budgets of every other port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]

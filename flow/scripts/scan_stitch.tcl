@@ -1,0 +1,136 @@
+# Scan chains
+
+# Chains 0 to 13 hold the clk flip-flops and 14 and 15 the axi_clk ones, so no chain
+# mixes clocks. Each domain is cut into vertical stripes of equal flop count. A chain
+# climbs the west half of its stripe and comes back down the east half, so it starts
+# and ends near the scan pins on the south edge.
+set block [ord::get_db_block]
+
+proc scan_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [lsort -integer -index 1 $flops]
+}
+
+proc chain_order {stripe} {
+  set half [expr {[llength $stripe] / 2}]
+  set west [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+  set order {}
+  foreach flop [concat $west $east] {
+    lappend order [lindex $flop 0]
+  }
+  return $order
+}
+
+# Find the first stage of each reset synchronizer
+# A chain must not end on one, since its output would then face the scan-out port. The
+# reset ports reach the first stages through port buffers only.
+proc reset_first_stages {block} {
+  set stages {}
+  set nets {}
+  foreach port {rst_n axi_rst_n} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend stages [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $stages]
+}
+set first_stages [reset_first_stages $block]
+puts "scan: synchronizer first stages: $first_stages"
+
+# The net that a port's buffer drives, or the port's own net
+# A scan-in port that drives nothing yet may have no net at all.
+proc scan_in_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Drive a scan-out port, through its buffer if it has one, and drop the tie cell
+proc drive_scan_out {port net} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  set sink [[ord::get_db_block] findBTerm $port]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sink [[$iterm getInst] findITerm A]
+    }
+  }
+  set old_net [$sink getNet]
+  $sink disconnect
+  $sink connect $net
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
+    foreach iterm [$old_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+
+# Stitch each domain
+foreach {clock first_chain chain_count} {clk 0 14 axi_clk 14 2} {
+  set flops [scan_flops $clock]
+  set total [llength $flops]
+  for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+    set chain [expr {$first_chain + $stripe}]
+    set start [expr {$total * $stripe / $chain_count}]
+    set end [expr {$total * ($stripe + 1) / $chain_count - 1}]
+    set order [chain_order [lrange $flops $start $end]]
+
+    # Move a synchronizer's first stage off the end of the chain
+    set last [expr {[llength $order] - 1}]
+    if {$last > 0 && [[lindex $order $last] getName] in $first_stages} {
+      set order [linsert [lrange $order 0 [expr {$last - 1}]] [expr {$last - 1}] [lindex $order $last]]
+    }
+
+    set previous [scan_in_net "scan_in\[$chain\]"]
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    drive_scan_out "scan_out\[$chain\]" $previous
+    puts "scan: chain $chain on $clock, [llength $order] flip-flops, ends on [[lindex $order end] getName]"
+  }
+}
+
+# Connect supplies of the cells added since the grid
+global_connect
