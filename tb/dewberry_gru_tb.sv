@@ -44,6 +44,9 @@ module dewberry_gru_tb;
   logic [31:0] step_count_base;
   bit check_irq_line;
   bit check_queue_reads;
+  bit allow_framing;
+  bit pause_after_case;
+  int pause_headers;
   bit probe_pending_ready;
   int mid_step_record;
 
@@ -601,6 +604,19 @@ module dewberry_gru_tb;
     return 3 * cycles + 20000;
   endfunction
 
+  // Stop the stream at the second marker after the last header of a case, because the step that takes
+  // that frame starts no later than the first one, and idle steps of a large size after it cost time
+  always @(posedge clk) begin
+    if (pause_after_case && pause_headers > 0 && dma.headers_taken >= pause_headers) begin
+      longint markers;
+      pause_headers = 0;
+      markers = source.markers_sent;
+      while (source.markers_sent < markers + 2 && !failed)
+        @(posedge clk);
+      source.pause_at_marker = 1'b1;
+    end
+  end
+
   // Stop the stream at a step boundary and let the engine finish its steps
   task automatic pause_stream();
     if (!source.paused) begin
@@ -643,8 +659,11 @@ module dewberry_gru_tb;
   task automatic check_record(int record);
     logic [31:0] data;
     logic [31:0] status;
+    logic [31:0] framing;
     register_read(IRQ_STATUS, status);
-    if (status !== record_field(record, 17))
+    // Misplaced markers may have set FRAMING, which the case files do not count
+    framing = allow_framing ? 32'h100 : 32'h0;
+    if ((status & ~framing) !== record_field(record, 17))
       fail($sformatf("IRQ_STATUS reads %h after record %0d, expected %h", status, record, record_field(record, 17)));
     register_expect(STATUS, record_field(record, 18) << 16, 32'h00ff_0000, "STATUS queue valid bits");
     register_expect(STEP_COUNT, record_field(record, 19) + step_count_base, 32'hffff_ffff, "STEP_COUNT");
@@ -725,6 +744,8 @@ module dewberry_gru_tb;
       while (source.markers_sent < markers + ((flags >> 8) & 8'hff) && !failed)
         @(posedge clk);
       dma.send(record_frame[record]);
+      if (pause_after_case && r == to - 1)
+        pause_headers = dma.ordered;
       if (stream_deferred) begin
         while (!dma.idle() && !failed)
           @(posedge clk);
@@ -880,6 +901,9 @@ module dewberry_gru_tb;
     mid_step_record = -1;
     check_irq_line = 1'b0;
     check_queue_reads = 1'b0;
+    allow_framing = 1'b0;
+    pause_after_case = 1'b0;
+    pause_headers = 0;
     cycle = 0;
 
     if (!$value$plusargs("seed=%d", seed))

@@ -15,7 +15,15 @@
 
     start_run(400000);
     load_case("workload", index);
-    run_case(index);
+    fork
+      run_case(index);
+      begin
+        // Read the rows of the second step while it runs, between the first two state-outs
+        wait_steps(record_step[case_first_record[index]] + 1, patience_of(index));
+        register_expect(STATUS, 32'h0000_ff00, 32'h0000_ff00, "STATUS rows of the running step");
+        note("STATUS gives the rows of the running step");
+      end
+    join
     if (failed)
       return;
 
@@ -46,13 +54,21 @@
     int eight;
     int wide;
     int short_pass;
+    int rounding;
 
     start_run(600000);
     load_case("small", eight);
+    load_case("rounding", rounding);
     load_case("x8h256", wide);
     load_case("shortpass", short_pass);
     run_case(eight);
-    run_case(wide);
+    run_case(rounding);
+
+    // Run two of the three x8h256 frames, which keep its write-back under a read, and no idle step after them
+    pause_after_case = 1'b1;
+    run_records(wide, 0, 2, 1'b1);
+    sink.restart(record_steps_before[case_first_record[short_pass]]);
+    note("case x8h256 passed, frames 0 and 1");
     run_case(short_pass);
 
     // Run the merged rz pass, which exists at every column count but 4
@@ -66,12 +82,33 @@
   // Largest sizes with a gapped stream and stall pulses
   task automatic test_large();
     int index;
+    longint markers;
+    longint words;
 
-    start_run(1500000);
+    start_run(600000);
     load_case("large", index);
-    source.gap_percent = 15;
-    stall_pulse_percent = 5;
-    run_case(index);
+    fork
+      run_records(index, 0, 1, 1'b1);
+      begin
+        // Send the idle step after the size change at the full rate, because it takes 148,480 words
+        while (dma.headers_taken == 0 && !failed)
+          @(posedge clk);
+        register_expect(STATUS, 32'h0, 32'h0000_ff00, "STATUS rows of the idle step after the size change");
+        markers = source.markers_sent;
+        while (source.markers_sent == markers && !failed)
+          @(posedge clk);
+        source.gap_percent = 15;
+        stall_pulse_percent = 5;
+        note("active step begins, stream gaps and stall pulses on");
+
+        // Expect the rows of frame 0 once the engine is past the marker, which the buffer depth bounds
+        words = source.words_sent;
+        while (source.words_sent < words + 1000 && !failed)
+          @(posedge clk);
+        register_expect(STATUS, 32'h0000_8500, 32'h0000_ff00, "STATUS rows of the running step");
+        note("STATUS gives rows 0, 2 and 7 for the running step");
+      end
+    join
     note($sformatf("stall_out high in %0d cycles, longest %0d", source.stall_cycles, source.longest_stall_run));
   endtask
 
@@ -128,6 +165,13 @@
 
     // Join an utterance at a later step
     run_case(index);
+
+    // Expect idle steps to clear the rows of the last step
+    markers = source.markers_sent;
+    while (source.markers_sent < markers + 2 && !failed)
+      @(posedge clk);
+    register_wait(STATUS, 32'h0, 32'h0000_ff00, "STATUS rows cleared by an idle step", 2000);
+    note("idle step after the case cleared the STATUS rows");
   endtask
 
   // Utterance counts, interrupts and back-pressure on both frame streams
@@ -397,6 +441,8 @@
   task automatic test_framing();
     int index;
     int first;
+    int short_pass;
+    int eight;
     longint markers;
 
     start_run(300000);
@@ -434,6 +480,27 @@
     register_write(IRQ_STATUS, 32'h100);
     note("missing marker flagged, engine framed again");
     run_records(index, 5, case_records[index], 1'b1);
+
+    // Misplace markers at random words of short steps, with a slow sink and gaps in both streams
+    register_write(STALL_LEVEL, 32'h40);
+    load_case("shortpass", short_pass);
+    load_case("small", eight);
+    allow_framing = 1'b1;
+    source.misplace_rate = 40;
+    source.gap_percent = 10;
+    dma.gap_percent = 20;
+    sink.ready_percent = 30;
+    run_case(short_pass);
+
+    // Keep the source close behind the engine, so that markers land early in steps it has begun
+    register_write(STALL_LEVEL, 32'd480);
+    source.misplace_rate = 150;
+    sink.ready_percent = 5;
+    run_case(eight);
+    source.misplace_rate = 0;
+    note($sformatf("%0d markers misplaced at random words", source.misplaced));
+    if (source.misplaced < 10)
+      fail("too few misplaced markers to check restarts");
   endtask
 
   // X changes between two utterances
@@ -585,4 +652,89 @@
     if (irq !== 1'b0)
       fail("irq high with IRQ_STATUS clear");
     note("interrupt status and enables checked");
+
+    check_held_responses();
+  endtask
+
+  // Second accesses behind responses that the master holds back, also across a core reset
+  task automatic check_held_responses();
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    logic [31:0] data;
+    bit aborted;
+
+    // Read behind a held read response
+    register_write(GATE_R, 32'h0001_2345);
+    register_write(GATE_Z, 32'h0002_6789);
+    axi.read_behind(GATE_R, GATE_Z, 24, first_data, first_response, second_data, second_response);
+    if (first_response !== OKAY || first_data !== 32'h0001_2345 || second_response !== OKAY
+        || second_data !== 32'h0002_6789)
+      fail($sformatf("reads of GATE_R and GATE_Z behind a held response answered %b %h and %b %h", first_response,
+                     first_data, second_response, second_data));
+    axi.read_behind(GATE_Z, 12'h030, 24, first_data, first_response, second_data, second_response);
+    if (first_response !== OKAY || first_data !== 32'h0002_6789 || second_response !== SLVERR
+        || second_data !== 32'h0)
+      fail($sformatf("reads of GATE_Z and 0x030 behind a held response answered %b %h and %b %h", first_response,
+                     first_data, second_response, second_data));
+    note("read behind a held read response waited for it");
+
+    // Write behind a held write response
+    axi.write_behind(GATE_NX, 32'h0003_1111, 4'b1111, GATE_NX, 32'h0004_2222, 4'b0011, 24, first_response,
+                     second_response);
+    if (first_response !== OKAY || second_response !== SLVERR)
+      fail($sformatf("writes behind a held response answered %b and %b", first_response, second_response));
+    register_expect(GATE_NX, 32'h0003_1111, 32'hffff_ffff, "GATE_NX after a held write response");
+    axi.write_behind(12'h034, 32'h0, 4'b1111, GATE_NX, 32'h0005_3333, 4'b1111, 24, first_response, second_response);
+    if (first_response !== SLVERR || second_response !== OKAY)
+      fail($sformatf("writes behind a held response answered %b and %b", first_response, second_response));
+    register_expect(GATE_NX, 32'h0005_3333, 32'hffff_ffff, "GATE_NX after a write behind a held response");
+    note("write behind a held write response waited for it");
+
+    // Read while a write response is held
+    fork
+      axi.write_behind(GATE_NH, 32'h0006_4444, 4'b1111, GATE_NH, 32'h0007_5555, 4'b1111, 60, first_response,
+                       second_response);
+      begin
+        while (!axi.holding && !failed)
+          @(posedge axi_clk);
+        repeat (4) @(posedge axi_clk);
+        axi.read(GATE_R, data, second_response, aborted);
+        if (aborted || second_response !== OKAY || data !== 32'h0001_2345)
+          fail($sformatf("read while a write response was held answered %b with %h", second_response, data));
+      end
+    join
+    register_expect(GATE_NH, 32'h0007_5555, 32'hffff_ffff, "GATE_NH after two writes");
+    note("read served beside a held write response");
+
+    // Core reset while a read address waits behind a held response
+    fork
+      axi.read_behind(GATE_R, GATE_Z, 40, first_data, first_response, second_data, second_response);
+      begin
+        while (!axi.second_taken && !failed)
+          @(posedge axi_clk);
+        reset_core(8);
+      end
+    join
+    if (first_response !== OKAY || first_data !== 32'h0001_2345 || second_response !== SLVERR)
+      fail($sformatf("reads across a core reset answered %b %h and %b, expected OKAY %h and SLVERR", first_response,
+                     first_data, second_response, 32'h0001_2345));
+    note("read address waiting behind a held response answered SLVERR after a core reset");
+
+    // Core reset between the address and the data of a write
+    clocks(4);
+    fork
+      axi.write_split(GATE_NX, 32'h0008_6666, 16, first_response);
+      begin
+        while (!axi.address_taken && !failed)
+          @(posedge axi_clk);
+        reset_core(8);
+      end
+    join
+    if (first_response !== SLVERR)
+      fail($sformatf("write whose address met a core reset answered %b", first_response));
+    note("write with its address taken before a core reset answered SLVERR");
+    clocks(4);
+    register_expect(ID, 32'h4752_0000 | columns, 32'hffff_ffff, "ID after the core resets");
   endtask

@@ -43,6 +43,10 @@ module gru_tb_axi_master
   logic [1:0] r_held_resp;
   logic [31:0] r_held_data;
 
+  // Set while a task below holds a response back on purpose
+  bit holding;
+  bit second_taken;
+
   initial begin
     s_axi_awaddr = '0;
     s_axi_awvalid = 1'b0;
@@ -60,6 +64,8 @@ module gru_tb_axi_master
     address_taken = 1'b0;
     b_held = 1'b0;
     r_held = 1'b0;
+    holding = 1'b0;
+    second_taken = 1'b0;
   end
 
   // Access state, one write and one read at a time
@@ -239,10 +245,189 @@ module gru_tb_axi_master
     r_held_data <= s_axi_rdata;
 
     // Ready stays high while an access waits, so a response seen without it belongs to no access
-    if (axi_rst_n && s_axi_bvalid && !s_axi_bready)
+    if (axi_rst_n && !holding && s_axi_bvalid && !s_axi_bready)
       fail("write response with no write outstanding");
-    if (axi_rst_n && s_axi_rvalid && !s_axi_rready)
+    if (axi_rst_n && !holding && s_axi_rvalid && !s_axi_rready)
       fail("read response with no read outstanding");
   end
+
+  // Accesses with a response held back. These tasks drive the channels themselves at the falling
+  // edge, so call them only while no other access of the same kind is busy. A handshake completes at
+  // the rising edge after a falling edge that sees valid and ready both high.
+  logic seen_awready;
+  logic seen_wready;
+  logic seen_bvalid;
+  logic [1:0] seen_bresp;
+  logic seen_arready;
+  logic seen_rvalid;
+  logic [1:0] seen_rresp;
+  logic [31:0] seen_rdata;
+
+  task automatic tick();
+    @(negedge axi_clk);
+    seen_awready = s_axi_awready;
+    seen_wready = s_axi_wready;
+    seen_bvalid = s_axi_bvalid;
+    seen_bresp = s_axi_bresp;
+    seen_arready = s_axi_arready;
+    seen_rvalid = s_axi_rvalid;
+    seen_rresp = s_axi_rresp;
+    seen_rdata = s_axi_rdata;
+  endtask
+
+  // Wait for a response with ready low; it then holds
+  task automatic wait_response(bit write_response, logic [11:0] address);
+    int waited;
+    waited = 0;
+    while (!(write_response ? seen_bvalid : seen_rvalid) && waited < TIMEOUT) begin
+      tick();
+      waited++;
+    end
+    if (waited == TIMEOUT)
+      fail($sformatf("%s of 0x%03h not answered in %0d AXI cycles", write_response ? "write" : "read", address,
+                     TIMEOUT));
+  endtask
+
+  // Read, keep its response waiting with RREADY low, and put a second address behind it
+  task automatic read_behind(input logic [11:0] first, input logic [11:0] second, input int hold,
+                             output logic [31:0] first_data, output logic [1:0] first_response,
+                             output logic [31:0] second_data, output logic [1:0] second_response);
+    holding = 1'b1;
+    second_taken = 1'b0;
+    tick();
+    s_axi_araddr = first;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    while (!seen_arready)
+      tick();
+    tick();
+    s_axi_arvalid = 1'b0;
+    wait_response(1'b0, first);
+
+    // Offer the second address while the first response waits
+    s_axi_araddr = second;
+    s_axi_arvalid = 1'b1;
+    for (int i = 0; i < hold; i++) begin
+      if (s_axi_arvalid && seen_arready) begin
+        tick();
+        s_axi_arvalid = 1'b0;
+        second_taken = 1'b1;
+      end else begin
+        tick();
+      end
+    end
+    if (!second_taken)
+      fail($sformatf("second read address 0x%03h not taken while the first response waited", second));
+
+    // Take both responses in order
+    if (!seen_rvalid)
+      fail("read response withdrawn before it was taken");
+    first_data = seen_rdata;
+    first_response = seen_rresp;
+    s_axi_rready = 1'b1;
+    tick();
+    if (seen_rvalid)
+      fail("second read answered while the first response waited");
+    wait_response(1'b0, second);
+    second_data = seen_rdata;
+    second_response = seen_rresp;
+    tick();
+    s_axi_rready = 1'b0;
+    holding = 1'b0;
+  endtask
+
+  // Write, keep its response waiting with BREADY low, and put a second write behind it
+  task automatic write_behind(input logic [11:0] first, input logic [31:0] first_data, input logic [3:0] first_strobe,
+                              input logic [11:0] second, input logic [31:0] second_data,
+                              input logic [3:0] second_strobe, input int hold,
+                              output logic [1:0] first_response, output logic [1:0] second_response);
+    holding = 1'b1;
+    second_taken = 1'b0;
+    tick();
+    s_axi_awaddr = first;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = first_strobe;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      bit address_done;
+      bit data_done;
+      address_done = s_axi_awvalid && seen_awready;
+      data_done = s_axi_wvalid && seen_wready;
+      tick();
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+    end
+    wait_response(1'b1, first);
+
+    // Offer the second write while the first response waits
+    s_axi_awaddr = second;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = second_data;
+    s_axi_wstrb = second_strobe;
+    s_axi_wvalid = 1'b1;
+    for (int i = 0; i < hold; i++) begin
+      bit address_done;
+      bit data_done;
+      address_done = s_axi_awvalid && seen_awready;
+      data_done = s_axi_wvalid && seen_wready;
+      tick();
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+      second_taken = !s_axi_awvalid && !s_axi_wvalid;
+    end
+    if (!second_taken)
+      fail($sformatf("second write to 0x%03h not taken while the first response waited", second));
+
+    // Take both responses in order
+    if (!seen_bvalid)
+      fail("write response withdrawn before it was taken");
+    first_response = seen_bresp;
+    s_axi_bready = 1'b1;
+    tick();
+    if (seen_bvalid)
+      fail("second write answered while the first response waited");
+    wait_response(1'b1, second);
+    second_response = seen_bresp;
+    tick();
+    s_axi_bready = 1'b0;
+    holding = 1'b0;
+  endtask
+
+  // Write with the data some cycles behind the address; address_taken rises with the address
+  task automatic write_split(input logic [11:0] address, input logic [31:0] data, input int delay,
+                             output logic [1:0] response);
+    holding = 1'b1;
+    address_taken = 1'b0;
+    tick();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    while (!seen_awready)
+      tick();
+    tick();
+    s_axi_awvalid = 1'b0;
+    address_taken = 1'b1;
+    repeat (delay)
+      tick();
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'b1111;
+    s_axi_wvalid = 1'b1;
+    while (!seen_wready)
+      tick();
+    tick();
+    s_axi_wvalid = 1'b0;
+    wait_response(1'b1, address);
+    response = seen_bresp;
+    s_axi_bready = 1'b1;
+    tick();
+    s_axi_bready = 1'b0;
+    holding = 1'b0;
+  endtask
 
 endmodule

@@ -28,13 +28,16 @@ module gru_tb_weight_source
   int layer;
   int gap_percent;
   int misplace_after;
+  int misplace_rate;
   bit drop_marker;
+  bit restart_next;
 
   // Progress
   bit paused;
   int position;
   longint markers_sent;
   longint words_sent;
+  longint misplaced;
   longint stall_cycles;
   int stall_run;
   int longest_stall_run;
@@ -50,10 +53,13 @@ module gru_tb_weight_source
     layer = 0;
     gap_percent = 0;
     misplace_after = -1;
+    misplace_rate = 0;
     drop_marker = 1'b0;
+    restart_next = 1'b0;
     position = 0;
     markers_sent = 0;
     words_sent = 0;
+    misplaced = 0;
     stall_cycles = 0;
     stall_run = 0;
     longest_stall_run = 0;
@@ -86,6 +92,7 @@ module gru_tb_weight_source
   function automatic void start(int index);
     layer = index;
     position = 0;
+    restart_next = 1'b0;
     pause_at_marker = 1'b0;
     paused = 1'b0;
     enabled = 1'b1;
@@ -111,8 +118,9 @@ module gru_tb_weight_source
       stall_run = 0;
     end
 
+    // Never pause at a misplaced marker, because the engine would wait in the middle of its step
     send = enabled && !stall_seen[TURNAROUND-1] && !chance(gap_percent);
-    if (send && position == 0 && pause_at_marker) begin
+    if (send && position == 0 && pause_at_marker && !restart_next) begin
       send = 1'b0;
       enabled = 1'b0;
       paused = 1'b1;
@@ -125,8 +133,10 @@ module gru_tb_weight_source
       weight_in_data <= store[layer_base[layer] + position];
       weight_in_valid <= 1'b1;
       weight_in_first <= position == 0 && !drop_marker;
-      if (position == 0)
+      if (position == 0) begin
         drop_marker = 1'b0;
+        restart_next = 1'b0;
+      end
       words_sent++;
       position++;
       if (position == layer_words[layer]) begin
@@ -134,6 +144,11 @@ module gru_tb_weight_source
       end else if (position == misplace_after) begin
         position = 0;
         misplace_after = -1;
+        restart_next = 1'b1;
+      end else if (misplace_rate > 0 && $urandom_range(9999) < misplace_rate) begin
+        position = 0;
+        misplaced++;
+        restart_next = 1'b1;
       end
     end else begin
       // Drive noise between words, because the chain passes every bit on

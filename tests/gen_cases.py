@@ -12,7 +12,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from casefiles import Case
-from gru_model import ROWS, Frame, Gate, Gates, Layer, activation, has_merged_group
+from gru_model import (ROWS, Frame, Gate, Gates, Layer, activation, blend, candidate, has_merged_group, requant,
+                       sigmoid_pwl)
 
 
 class Random:
@@ -223,6 +224,91 @@ def sizechange(columns):
     return case
 
 
+def rounding_patterns(shift):
+    # Name the remainders below the shift that must round one way, each with its low result bit
+    half = (1 << shift) >> 1
+    remainder = lambda p: p % (1 << shift)
+    low = lambda p: p >> shift & 1
+    patterns = {}
+    if shift >= 1:
+        patterns["tie to even"] = lambda p: remainder(p) == half and not low(p)
+        patterns["tie to odd"] = lambda p: remainder(p) == half and low(p)
+        patterns["tie below set bits"] = lambda p: remainder(p) == half and (p >> shift) % 8 == 6
+    if shift >= 2:
+        patterns["top sticky bit"] = lambda p: remainder(p) == half + half // 2 and not low(p)
+        patterns["just below half"] = lambda p: (0 < remainder(p) < half
+                                                and remainder(p) + (remainder(p) & -remainder(p)) == half)
+    if shift >= 3:
+        patterns["low sticky bit"] = lambda p: (0 < remainder(p) - half < half // 2 and not low(p)
+                                               and (remainder(p) - half) & (remainder(p) - half - 1) == 0)
+    return patterns
+
+
+def rounding(columns):
+    # Feed each lane's requantizer ties and near-ties at every shift through the nx pass
+    random = Random(12)
+    hidden = inputs = 8
+    zero = lambda: np.zeros((hidden, hidden), dtype=np.int64)
+    biases = [0 if (j // columns) % 2 == 0 else 1 << 15 for j in range(hidden)]
+    layer = Layer(hidden, inputs, zero(), zero(), zero(), zero(), np.eye(hidden, dtype=np.int64), zero(),
+                  [2**31 - 1] * hidden, [-2**31] * hidden, biases, [0] * hidden)
+    case = Case("rounding", columns, [layer], "requantizer rounding at every shift")
+
+    # Saturate r high and z low and keep q_nh at 0, so that h' follows q_nx one for one
+    reset_gate = sigmoid_pwl(32767)
+    update_gate = sigmoid_pwl(-32768)
+    new_state = lambda q: blend(candidate(q, 0, reset_gate), update_gate, 0)
+
+    def visible(q):
+        return all(new_state(q + d) != new_state(q) for d in (-1, 1) if -32768 <= q + d <= 32767)
+
+    def choices(shift, scale):
+        found = {}
+        for name, test in rounding_patterns(shift).items():
+            for bias in sorted(set(biases)):
+                for x in range(-128, 128):
+                    if test((x + bias) * scale) and visible(requant(x, bias, scale, shift)):
+                        found.setdefault(name, []).append((bias, x))
+        return found
+
+    # Pick scales per shift until every pattern has been seen, then the saturating round-up once
+    scales = sorted({m << e for m in (1, 3) for e in range(16) if m << e <= 0xFFFF})
+    plan = []
+    for shift in range(32):
+        wanted = set(rounding_patterns(shift))
+        options = {scale: choices(shift, scale) for scale in scales}
+        while True:
+            scale = max(scales, key=lambda s: (len(wanted & set(options[s])), -s))
+            if plan and plan[-1][0] == shift and not wanted & set(options[scale]):
+                break
+            plan.append((shift, scale, {name: options[scale][name] for name in wanted & set(options[scale])}))
+            wanted -= set(options[scale])
+            if not wanted:
+                break
+        if wanted:
+            print(f"gen_cases: rounding: shift {shift} cannot show {', '.join(sorted(wanted))}")
+    limit = [(bias, x) for bias in set(biases) for x in range(-128, 128)
+             if requant(x, bias, 0xFFFF, 16) == 32767 and (x + bias) * 0xFFFF >> 16 == 32767]
+    plan.append((16, 0xFFFF, {"round up at the limit": limit}))
+
+    # Place each pattern in one row of every lane, other rows random
+    for index, (shift, scale, chosen) in enumerate(plan):
+        inputs_of = {s: [random.int8() for _ in range(inputs)] for s in range(ROWS)}
+        for lane in range(columns):
+            neurons = [j for j in range(hidden) if j % columns == lane]
+            free = {j: [(s + lane) % ROWS for s in range(ROWS)] for j in neurons}
+            for name in sorted(chosen):
+                usable = [(b, x) for b, x in chosen[name] if any(biases[j] == b and free[j] for j in neurons)]
+                if not usable:
+                    continue
+                bias, x = usable[random.below(len(usable))]
+                neuron = next(j for j in neurons if biases[j] == bias and free[j])
+                inputs_of[free[neuron].pop(0)][neuron] = x
+        gates = Gates(Gate(0xFFFF, shift), Gate(0xFFFF, shift), Gate(scale, shift), Gate(1, shift))
+        case.add(Frame(0xFF, 0xFF, inputs_of), gates=gates, sync=index > 0, check=index == len(plan) - 1)
+    return case
+
+
 MERGED_SIZES = {3: (16, 8), 5: (16, 16), 6: (32, 16)}
 
 
@@ -232,7 +318,7 @@ def merged(columns):
                        note=f"H = {hidden}, X = {inputs}, last group runs r and z in one pass")
 
 
-CASES = [workload, small, x8h256, large, shortpass, utterances, sizechange, gatechange, corners, merged]
+CASES = [workload, small, x8h256, large, shortpass, utterances, sizechange, gatechange, corners, rounding, merged]
 
 
 def main():
