@@ -44,13 +44,29 @@ PLACE_SETTINGS  := flow/settings/place.mk flow/scripts/scan_stitch.tcl
 
 .PHONY: synth floorplan place detailed-place ci-flow ci-checks check-floorplan timing-report early clean-flow
 
+# Stage stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change,
+# so a new checkout, whose files all have new dates, reuses the databases in build/.
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+STAGE_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SETTINGS)
+STAGE_INPUTS_floorplan = $(CONSTRAINTS) $(FLOOR_SETTINGS)
+STAGE_INPUTS_place     = $(PLACE_SETTINGS)
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_3_place_gp.odb
 detailed-place: $(RESULTS)/3_place.odb
 
 # Synthesis
-$(RESULTS)/1_synth.odb: $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SETTINGS)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
 	@echo "synth: $(words $(RTL_FILES)) source files"
 	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -59,12 +75,12 @@ $(RESULTS)/1_synth.odb: $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SETTINGS)
 	@grep -A3 "Chip area for top module" $(REPORTS)/synth_stat.txt | head -4 || true
 
 # Floorplan, macros, taps and grid, restarted whenever the constraints change
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(CONSTRAINTS) $(FLOOR_SETTINGS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.md5
 	cp $(CONSTRAINTS) $(RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 
 # Global placement, with the pins placed in the floorplan
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SETTINGS)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/3_3_place_gp.odb $(HANDOFF)/placed.odb
@@ -108,3 +124,92 @@ early:
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/dewberry_gru/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/dewberry_gru/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/reports/asap7/dewberry_gru/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/dewberry_gru/$(FLOW_VARIANT)
+
+# Continuous integration
+# The function checks and the layout run side by side; each fails the target on its own.
+.PHONY: ci ci-function ci-units ci-layout model-check
+
+model-check:
+	python3 tests/model_selftest.py
+	python3 model/tables.py --check
+
+ci-units:
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/io/run.sh
+
+ci-function: model-check ci-units
+	signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants
+
+ci-layout: ci-flow
+	signoff run signoff/dewberry_gru.toml --early $(HANDOFF)/placed.odb
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+
+# Clock tree, routing and checks after placement
+# These stages run on the databases in the results folder and never rebuild the placement.
+# PLACE_VARIANT names a variant whose detailed placement a new variant starts from.
+PLACE_VARIANT ?= $(FLOW_VARIANT)
+PLACED_DB     := $(WORK_HOME)/results/asap7/dewberry_gru/$(PLACE_VARIANT)/3_place.odb
+
+.PHONY: cts groute route final check-clock check-groute check-vt check-utilization check-pins \
+	check-chain check-xprop checks-after-place
+
+cts:
+	@test -f $(PLACED_DB) || { echo "no placed database $(PLACED_DB): run make detailed-place"; exit 1; }
+	if [ "$(PLACE_VARIANT)" != "$(FLOW_VARIANT)" ]; then \
+	  mkdir -p $(RESULTS) && cp $(PLACED_DB) $(PLACED_DB:.odb=.sdc) $(RESULTS)/; fi
+	$(ORFS) do-4_1_cts do-4_cts
+
+groute:
+	@test -f $(RESULTS)/4_cts.odb || { echo "no clock tree database: run make cts"; exit 1; }
+	$(ORFS) do-5_1_grt
+
+route:
+	@test -f $(RESULTS)/5_1_grt.odb || { echo "no global route: run make groute"; exit 1; }
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	@test -f $(RESULTS)/5_route.odb || { echo "no routed database: run make route"; exit 1; }
+	$(ORFS) do-finish
+
+# Checks after placement
+# CHECK_DB names the database to judge, by default the latest of the variant. The limits
+# can be given on the command line to see a check fail.
+LATEST_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+CHECK_DB ?= $(LATEST_DB)
+CHECK_LIMITS = $(if $(INSERTION_LIMIT),INSERTION_LIMIT=$(INSERTION_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
+	$(if $(SLVT_LIMIT),SLVT_LIMIT=$(SLVT_LIMIT)) $(if $(SETUP_LIMIT),SETUP_LIMIT=$(SETUP_LIMIT)) \
+	$(if $(HOLD_LIMIT),HOLD_LIMIT=$(HOLD_LIMIT)) $(if $(FINAL_LIMIT),FINAL_UTILIZATION_LIMIT=$(FINAL_LIMIT))
+
+check-clock:
+	@test -f $(RESULTS)/4_cts.odb || { echo "no clock tree database: run make cts"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock CORNERS=slow \
+	  CHECK_DB=$(RESULTS)/4_cts.odb $(CHECK_LIMITS)
+
+check-groute:
+	@test -f $(RESULTS)/5_1_grt.odb || { echo "no global route: run make groute"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_groute.tcl RUN_LOG_NAME_STEM=check_groute \
+	  CHECK_DB=$(RESULTS)/5_1_grt.odb CHECK_GUIDES=$(RESULTS)/route.guide GROUTE_LOG=$(LOGS)/5_1_grt.log $(CHECK_LIMITS)
+
+check-vt:
+	@test -n "$(CHECK_DB)" && test -f "$(CHECK_DB)" || { echo "no database to check in $(RESULTS)"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt CHECK_DB=$(CHECK_DB) $(CHECK_LIMITS)
+
+check-utilization:
+	@test -n "$(CHECK_DB)" && test -f "$(CHECK_DB)" || { echo "no database to check in $(RESULTS)"; exit 1; }
+	@test -f $(WORK_HOME)/results/asap7/dewberry_gru/$(PLACE_VARIANT)/2_floorplan.odb || { echo "no floorplan in $(PLACE_VARIANT)"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
+	  FLOORPLAN_DB=$(WORK_HOME)/results/asap7/dewberry_gru/$(PLACE_VARIANT)/2_floorplan.odb CHECK_DB=$(CHECK_DB) $(CHECK_LIMITS)
+
+# The pin offsets are part of the floorplan check, on the variant that placed the block.
+check-pins:
+	$(MAKE) --no-print-directory check-floorplan FLOW_VARIANT=$(PLACE_VARIANT) CHECK_STAGE=detailed
+
+check-chain:
+	bash scripts/rtl_sim.sh chain $(SIM_ARGS)
+
+check-xprop:
+	bash scripts/rtl_sim.sh xprop $(SIM_ARGS)
+
+checks-after-place: check-vt check-utilization check-pins check-chain check-xprop

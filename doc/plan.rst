@@ -228,6 +228,84 @@ From at most three cycles of its clock after a reset port falls until up to thre
 
 The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are 1. Every flip-flop is on one of 16 scan chains, and no chain mixes the two clocks. Every clock gate takes ``scan_en`` on its test enable, and ``test_mode`` holds every SRAM disabled.
 
+Port budgets and margins
+------------------------
+
+Every port budget counts from the mean clock arrival at the port registers. A 310 ps budget leaves the engine 888.9 - 310 - 27 = 551.9 ps of the period for its own part of a chain or frame port path, after the setup uncertainty. That is room for one register next to the pin and a buffer or two, not for logic, so every chain and frame port is registered at its pin, with nothing between the register and the pin but buffers. The AXI ports and ``irq`` get 890 ps of the 1,777.8 ps AXI period, 860.8 ps after uncertainty, and are driven by ``axi_clk`` registers. ``scan_en`` and ``test_mode`` are static in functional use and take no outside delay. The scan data ports take half of the core period outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left for the engine (func, SS)
+   * - Weight and stall chain
+     - 310 ps in and out
+     - 551.9 ps
+   * - Frame in, state out
+     - 310 ps in and out
+     - 551.9 ps
+   * - AXI4-Lite, ``irq``
+     - 890 ps of the AXI period
+     - 860.8 ps
+   * - ``scan_in``, ``scan_out``
+     - 444 ps
+     - 417.9 ps
+
+Timing is signed off at SS with maximum RC, at TT, and at FF with minimum RC, with 5% derates on cells and nets, early and late, and 10% on the SRAMs, which have a typical view only. Figures that rest on SRAM timing are therefore estimates. The clock tree's insertion delay must be at most 350 ps, so that the engines of a row balance, and its skew within 80 ps. SLVT cells may make up at most 28% of the cells, and LVT is unrestricted.
+
+Floorplan
+---------
+
+The outline is an L: a rectangle of width W and height H less a notch of W/4 by H/3 at the south-east corner, where the frame DMA sits. Nothing of the engine lies in the notch: no cell, row, tap, strap or wire.
+
+The outline follows from the first synthesis of the full RTL at C = 4 (see the run records). The standard cells came to 15,152 um2 and the SRAM footprints (LEF) to 8,427 um2. Scan flip-flops add about 1,190 um2 and the SRAM inputs will take about 4,000 hold buffers (about 290 um2). At the starting utilization of 54% the L-shaped core must then hold about 46,400 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Width W
+     - 241.056 um (a multiple of the 0.864 um grid)
+   * - Height H
+     - 214.650 um (a multiple of the 0.81 um grid)
+   * - Notch
+     - 60.264 um by 71.550 um
+   * - L area of the die
+     - 47,431 um2
+   * - L area of the core, 1.08 um margin
+     - 46,451 um2
+
+The SRAMs stand in a north band one state SRAM high (84 um), so that no stack of macros sets the height. From west to east the band holds a strip of cell rows 14 um wide for the west registers of the weight chain, the two frame SRAMs stacked in one column, the four state SRAMs in two back-to-back pairs, the two weight SRAMs stacked in one column, and cell rows at the east edge for the east registers. The SRAM pins are all on one edge, so each column or pair is turned (MY where needed) to face a vertical channel, and pin escape runs on M5 and M7 straight down into the logic band. The channels are sized by the pins that they take (140 for a 256x64 and 268 for a 256x128). Each SRAM has a keep-out of 1.08 um. The logic band below holds the MAC array, the gate lanes, the feeds, the frame loader and state-out by the notch edges, and the AXI slave and register file by the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``weight_in_*``, ``stall_out``
+     - west, northern two thirds
+     - M6
+   * - ``weight_out_*``, ``stall_in``
+     - east, at the same y offsets as their west partners
+     - M6
+   * - ``frame_in_*``
+     - notch west edge
+     - M4
+   * - ``state_out_*``
+     - notch north edge
+     - M5
+   * - ``s_axi_*``, ``irq``, resets, test ports
+     - south
+     - M5 and M7
+   * - ``clk``, ``axi_clk``
+     - north, over the middle channel
+     - M7
+
+Signals route on M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6, M5 straps over the SRAMs that tie their M4 supply stripes to the M6 straps, and M8 (horizontal) and M9 (vertical) straps over the L that are the block's supply pins and continue across abutted engines. Because M6 and M8 both run east to west, narrow M7 straps under the M9 straps join them. The straps are clipped to the L.
+
 Throughput
 ----------
 

@@ -28,3 +28,4 @@ include $(FLOW_DIR)/settings/synth.mk
 include $(FLOW_DIR)/settings/floorplan.mk
 include $(FLOW_DIR)/settings/place.mk
 include $(FLOW_DIR)/settings/cts.mk
+include $(FLOW_DIR)/settings/route.mk

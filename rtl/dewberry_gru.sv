@@ -190,7 +190,8 @@ module dewberry_gru #(
   logic [127:0] wb_data;
   logic        wb_last;
   logic        gate_busy;
-  logic        gate_busy_late;
+  logic        engine_busy_late;
+  logic        engine_busy_later;
 
   // State memory and state-out
   logic        state_read_valid;
@@ -242,18 +243,21 @@ module dewberry_gru #(
     .word_first       (word_first)
   );
 
-  // Register the gate unit's busy flag, which is a wide OR of lane valid bits. It can only
-  // rise while an active step is running and falls after the step's last write, so the
-  // cycle of delay never shows an empty engine that is not.
+  // Register the busy flags of the step, the gate unit and state-out for two cycles. A step
+  // can only start on a held frame, which loader_empty shows at once, and the flags hand over
+  // from one to the next within a cycle at a step end, so two clean cycles mean empty.
   always_ff @(posedge clk) begin
-    if (reset)
-      gate_busy_late <= 1'b0;
-    else
-      gate_busy_late <= gate_busy;
+    if (reset) begin
+      engine_busy_late <= 1'b0;
+      engine_busy_later <= 1'b0;
+    end else begin
+      engine_busy_late <= active_running | out_busy | gate_busy;
+      engine_busy_later <= engine_busy_late;
+    end
   end
 
   // Idle steps do not hold back a size change, because their words can be dropped
-  assign engine_empty = ~active_running & loader_empty & ~out_busy & ~gate_busy_late;
+  assign engine_empty = loader_empty & ~engine_busy_late & ~engine_busy_later;
 
   gru_weight_buffer #(
     .COLUMNS (COLUMNS)

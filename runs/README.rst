@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at SS with 5% derates and 27 ps of setup uncertainty, ideal clocks and placement parasitics until a clock tree is built. Hold is at FF. Figures that rest on SRAM timing are estimates, because the SRAMs have a typical view only. The records beside this page give the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - 3d713e2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,152
+     - column_count.rst
+   * - trial 1
+     - 3d713e2 and later RTL
+     - global placement
+     - -370.6
+     - -2,576
+     - -12.3
+     - not routed
+     - not routed
+     - 16,492
+     - trial_placement.rst
+   * - trial 2
+     - uncommitted RTL between d449a71 and a831c0f
+     - detailed placement
+     - -187.9
+     - -356.4
+     - -13.5
+     - not routed
+     - not routed
+     - 16,086
+     - trial_placement.rst
+   * - trial 3
+     - adde664
+     - detailed placement
+     - -138.8
+     - -24.05
+     - -12.5
+     - not routed
+     - not routed
+     - 16,086
+     - placement_timing.rst

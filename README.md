@@ -1,0 +1,61 @@
+# dewberry-gru
+
+dewberry-gru is the GRU inference engine of a speech-serving accelerator, hardened as a macro on ASAP7 for 1.125 GHz and placed 32 times on the chip in four rows of eight. One engine runs a GRU layer (hidden size up to 512, input up to 256) for eight utterances at once on an 8 by 4 output-stationary systolic array of INT8 multiply-accumulates. The weights arrive on a 64-bit stream that passes from engine to engine along a row. Frames come in and new states go out on 64-bit streams to the frame DMA, which sits in a notch at the south-east corner of the L-shaped outline, and software reaches the engine over AXI4-Lite.
+
+![Placed engine](runs/placed.png)
+
+*Global placement of the RTL of commit a831c0f (run `trial 2`): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive). The notch is the empty south-east corner.*
+
+The block is **not signed off**. It has reached placement; clock tree, routing and the full sign-off run are open.
+
+## Targets
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | bench `workload`, 9cbfbed |
+| Bit-exact against the model | every state word | all 11 bench runs pass | `signoff --only bench`, 9cbfbed |
+| Core clock at SS | 888.9 ps | WNS -138.8 ps after detailed placement, before any setup repair or clock tree | `trial 3`, adde664 |
+| Hold at FF | met | -12.5 ps after placement, before hold repair | `trial 3`, adde664 |
+| Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run | bench checker, 9cbfbed |
+| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | constrained and accepted by the early sign-off | `signoff --early`, adde664 |
+| Starting utilization | 54% | 53.4% on the L, with the hold-buffer allowance | `trial 3`, adde664 |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | not yet built | |
+| SLVT share | at most 28% of cells | 0.1% after placement | `trial 2`, a831c0f |
+| Static IR drop | within 3% per rail | not yet run | |
+| Liberty models, pair check | within 5 ps, two instances meet | not yet written | |
+| Cell count | about 48,000 | 121,967 at first synthesis (C = 4) | first synthesis, 3d713e2 |
+
+The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2.
+
+## Closed
+
+- Specification, interface and review table (doc/), with the second reading's cases C1 to C5 settled in the specification.
+- Bit-exact reference model with its self-test, activation tables and test-case generator (model/, tests/).
+- Full RTL at C = 4 (rtl/), unit benches of the datapath and of the frame, state and AXI units (tests/unit/), and the top-level testbench of eleven runs (tb/).
+- Mutants: 29 of 30 and 18 of 20 are caught (bars 26 and 14). The four survivors left cannot be seen at the ports (tb/README.rst). Coverage is 98.98% of lines and 97.52% of branches (bar 90%), not yet in CI.
+- Flow through detailed placement with the designed L floorplan, scan flip-flops, 16 stitched chains, the floorplan check and the early sign-off in CI.
+
+## Open
+
+| Item | State |
+|---|---|
+| Cell count | 2.5 times the planned 48,000 cells. C = 3 would come nearer but misses the specification's step time of 25,300 cycles (33,024), so C stays at 4. |
+| Mutant survivors | four survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, frame read captures in idle cycles, and one byte rewrite in the column feed |
+| Coverage in CI | passes when run, joins CI at RTL freeze |
+| Clock tree, routing, ECO, GDS | not yet run |
+| Placed setup timing | -138.8 ps before repair against the aim of -44 ps; the size-change check's cone, now registered for trial 4 |
+| Full sign-off | not yet run; no SIGNOFF PASS |
+| Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
+| Hand-off views | LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC not yet written |
+
+## Using it
+
+You need the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database. Other targets: `make synth`, `make floorplan`, `make place`, `make detailed-place`, `make timing-report`.
+
+The documents are in doc/: the specification (plan.rst), the interface (interface.rst), the activation tables (tables.rst) and the review table (design_review.rst). Run records are in runs/.
