@@ -142,6 +142,13 @@ make exited with status 2::
     FAIL  west and east offsets equal for 67 pairs, unequal: {weight_in_data[5]/weight_out_data[5]}
   check_floorplan: 77 checks, 1 failed
 
+To show that ``make ci-checks`` fails, a scratch copy of the constraints had one line added,
+``set_false_path -from [get_ports no_such_port]``. The check then failed and make exited with
+status 2::
+
+    FAIL: get_ports no_such_port matches nothing
+    flow checks (func): 1 failed
+
 The early sign-off ran on the placed database with the [[timing.port]] entries that the
 scan ports and the shift mode need::
 
