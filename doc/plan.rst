@@ -231,7 +231,7 @@ The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at 1
 Port budgets and margins
 ------------------------
 
-Every port budget counts from the mean clock arrival at the port registers. A 310 ps budget leaves the engine 888.9 - 310 - 27 = 551.9 ps of the period for its own part of a chain or frame port path, after the setup uncertainty. That is room for one register next to the pin and a buffer or two, not for logic, so every chain and frame port is registered at its pin, with nothing between the register and the pin but buffers. The AXI ports and ``irq`` get 890 ps of the 1,777.8 ps AXI period, 860.8 ps after uncertainty, and are driven by ``axi_clk`` registers. ``scan_en`` and ``test_mode`` are static in functional use and take no outside delay. The scan data ports take half of the core period outside.
+Every port budget counts from the mean clock arrival at the port registers. A 310 ps budget leaves the engine 888.9 - 310 - 27 = 551.9 ps of the period for its own part of a chain or frame port path, after the setup uncertainty. That is room for one register next to the pin and a buffer or two, not for logic, so every chain and frame port is registered at its pin, with nothing between the register and the pin but buffers. The AXI ports and ``irq`` get 890 ps of the 1,777.8 ps AXI period, 860.8 ps after uncertainty, and are driven by ``axi_clk`` registers. ``scan_en`` and ``test_mode`` change only between shift and capture and take 100 ps outside. The scan data ports take half of the core period outside.
 
 .. list-table::
    :header-rows: 1

@@ -42,14 +42,14 @@ reason = "test controls, held constant in every mode"
 [power]
 workload = "test=workload"
 
-# Test controls are static in functional use, so they take no outside delay
+# Test controls change only between shift and capture, so they take a short outside delay
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 
 # Scan data ports, half of the core period outside
 [[timing.port]]

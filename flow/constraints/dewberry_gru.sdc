@@ -75,13 +75,12 @@ set_output_delay {*}$axi_clock -max 890 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # Test ports
-# scan_en and test_mode change only between shift and capture, while the clocks are
-# held, so they take no outside delay and their trees get the whole period. The scan
-# data ports get half of the core period. Chains 0 to 13 shift on clk and 14 and 15 on
-# axi_clk.
+# scan_en and test_mode change only between shift and capture, so they take a short
+# outside delay of 100 ps and leave their trees most of the period. The scan data ports
+# get half of the core period. Chains 0 to 13 shift on clk and 14 and 15 on axi_clk.
 set half_period 444
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_clock -max 0 $test_inputs
+set_input_delay {*}$core_clock -max 100 $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
