@@ -56,3 +56,13 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - not routed
      - 16,086
      - placement_timing.rst
+   * - trial 4
+     - 10106d8
+     - detailed placement
+     - -41.2
+     - -3.61
+     - -7.8
+     - not routed
+     - not routed
+     - 16,778
+     - placement_timing.rst

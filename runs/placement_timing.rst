@@ -39,4 +39,37 @@ The fix for trial 4 registers the whole busy part of the check: the step, gate-u
      - -138.8
      - -24.05
 
-Trial 4 had not been run to detailed placement when this was written. No setup or hold repair and no clock tree were run in any trial, so the figures are before repair.
+Trial 4 (commit 10106d8, the flow of a clean checkout as CI runs it, then ``make detailed-place``) met the aim for this stage of -44 ps::
+
+   worst slack max -41.24
+   worst slack min -7.78
+   tns max -3606.89
+
+   Startpoint: u_weight_chain/word_valid$_DFF_P_
+   Endpoint: u_column_feed/spare[53]$_DFFE_PP_
+    67.04 ^ u_weight_chain/word_valid$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   292.22 ^ u_weight_buffer/u_framer/_1766_/Y (AND4x1_ASAP7_75t_L)
+   489.74 v u_weight_buffer/_2871_/Y (AOI21x1_ASAP7_75t_L)
+   608.60 v u_column_feed/_05316_/Y (INVx4_ASAP7_75t_L)
+   880.29 v u_column_feed/spare[53]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   -41.24   slack (VIOLATED)
+
+The worst cone now starts at the registered weight word and runs through the framer's step decision, the buffer's skip and the column feed's byte queue. It is 25 cells, and timing repair after the clock tree is expected to close it. If it does not, the framer's decision can be registered, because the buffer writes a word one cycle after it arrives and has room for a cycle more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+   * - trial 3
+     - -138.8
+     - -24.05
+     - -12.5
+   * - trial 4
+     - -41.2
+     - -3.61
+     - -7.8
+
+No setup or hold repair and no clock tree were run in any trial, so the figures are before repair.

@@ -1,0 +1,90 @@
+Checks of the placed and clocked block
+======================================
+
+The block has a few checks of its own besides sign-off. Each prints what it measures,
+exits with a non-zero status on a miss, and was seen to fail once on a bad input. The
+database checks run inside the flow's environment and judge the variant named by
+``FLOW_VARIANT``. ``make checks-after-place`` runs all but the clock check.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Holds
+   * - ``check-clock``
+     - ``scripts/check_clock.tcl``
+     - mean and largest latency at every register and SRAM clock pin at SS, at most 350 ps;
+       their spread, and the offset between the two clocks' means, at most 80 ps
+   * - ``check-groute``
+     - ``scripts/check_groute.tcl``
+     - no overflow after global routing, setup slack at SS and hold slack at FF and SS of
+       at least 0 with global-route parasitics
+   * - ``check-vt``
+     - ``scripts/check_vt.tcl``
+     - SLVT at most 28% of the logic cells (taps, fillers, decaps and SRAMs left out)
+   * - ``check-utilization``
+     - ``scripts/check_utilization.tcl``
+     - starting utilization within 2 points of 54% (with the floorplan's hold allowance),
+       final utilization at most 70%, both over the L-shaped core
+   * - ``check-pins``
+     - ``scripts/check_floorplan.tcl``
+     - the floorplan check on the detailed placement, which includes equal west and east
+       offsets for the 67 weight and stall pairs
+   * - ``check-chain``
+     - ``scripts/rtl_sim.sh chain``
+     - ``weight_out_*`` and ``stall_out`` exactly two cycles after ``weight_in_*`` and
+       ``stall_in``, during and after a core reset
+   * - ``check-xprop``
+     - ``scripts/rtl_sim.sh xprop``
+     - no unknown bit on any output but ``weight_out_data``, ``state_out_data`` and
+       ``s_axi_rdata``, from the middle of the resets on, through one AXI write and read
+
+The two simulations run in Icarus with four-state values. Icarus cannot read the RTL's
+array parameters, so ``rtl_sim.sh`` has Yosys elaborate the RTL with the slang front end
+(as synthesis does) and write it out as plain Verilog before any mapping. The SRAMs are
+the kit's models with each write replacing the word, and the clock gate is a behavioural
+latch model. The chain bench keeps the engine unframed (``weight_in_valid`` and
+``weight_in_first`` are never high together), so the engine's own stall stays low and
+``stall_out`` must equal ``stall_in`` two cycles earlier. It compares from cycle 2 (data)
+and cycle 8 (stall) over 200 cycles, with the core reset held for cycles 0 to 15 and 100
+to 115.
+
+Results
+-------
+
+The database checks ran on ``base`` (detailed placement) and ``cts1`` (clock tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Normal input
+     - Bad input
+   * - ``check-clock``
+     - fails on ``cts1``: ``clk`` mean 410.5 ps, largest 470.4 ps, spread 118.0 ps
+       (see the clock tree record)
+     - ``INSERTION_LIMIT=200 SKEW_LIMIT=5``: ``axi_clk`` fails as well, 7 of 9 checks
+   * - ``check-vt``
+     - passes, SLVT 0.77% of 128,376 cells on ``cts1`` (5 cells on ``base``)
+     - ``SLVT_LIMIT=0.001``: ``FAIL  SLVT 0.00% of 113087 cells, limit 0.00%``
+   * - ``check-utilization``
+     - passes, 53.7% at the floorplan and 55.5% on ``cts1``
+     - ``FINAL_LIMIT=50``: ``FAIL  final utilization 55.5%, limit 50%``
+   * - ``check-pins``
+     - passes on ``base``, 78 checks
+     - ``weight_out_data[5]`` moved by 0.64 um fails (trial placement record)
+   * - ``check-chain``
+     - passes, 198 cycles compared, 0 errors
+     - ``SIM_ARGS=+latency=3``: 299 errors, ``rtl_sim: chain FAILED``
+   * - ``check-xprop``
+     - passes, 152 cycles checked
+     - ``SIM_ARGS=+no_reset=1`` (resets never asserted): every cycle has unknown outputs,
+       ``rtl_sim: xprop FAILED``
+
+Make exited with status 2 on every bad input. The first run of the chain bench compared
+one cycle off, because the bench drove its inputs in the same time step as the clock edge
+and the registers took the new values. It now drives them 1 ps after the edge. The first
+``+no_reset=1`` run still passed, because the bench released ``rst_n`` only after the first
+clock edge, which gave the synchronizers one reset cycle. It now sets both reset ports
+high before time 0 in that case.

@@ -1,0 +1,163 @@
+Clock tree on the third netlist
+===============================
+
+The first clock tree was built on the detailed placement of the current RTL (variant
+``base``), in the variant ``cts1``::
+
+    make cts FLOW_VARIANT=cts1 PLACE_VARIANT=base
+
+The run took 16.5 minutes on 8 threads. The tree itself took 43 seconds, and most of the
+rest went to hold repair after the constraints were read again. Every figure is at SS with
+placement parasitics and clock wires estimated on M5. The SRAM figures are estimates,
+because the SRAMs have a typical view only.
+
+Tree structure
+--------------
+
+Three trial trees were built first on the placement of the earlier netlist (trial 2),
+without timing repair. With the settings of ``flow/settings/cts.mk`` alone the builder
+put the 269 clock gates on a tree of their own and the registers on another, and the
+latency at SS ran from 200 to 555 ps::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 269 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 4499 sinks.
+    [INFO CTS-0036]  inserted 73 delay buffers
+
+The latest registers sat behind the gate lanes' clock gates, each of which drives 803
+registers (``u_gate_unit/g_lane[*].u_lane/lane_clk``) and needs four levels of buffers
+below it. The builder then pads the other branches with delay buffers, up to five in a
+row at the root. Level balancing (``-balance_levels``) lifted the earliest registers to
+345 ps but left the latest at 553 ps. Larger ICG cells (ICGx4) changed nothing, since the
+gate itself takes under 20 ps.
+
+The fix splits every clock gate with more than ``CLOCK_GATE_FANOUT`` (64) registers before
+the tree is built (``flow/scripts/pre_cts.tcl``). The copies share the clock, enable and
+test enable of the original and each drives one stripe of its registers. On the new
+netlist 24 gates became 98. On trial 2 the split took the latency range from 345 to 553 ps
+to 323 to 460 ps, with 54 delay buffers instead of 73. A limit of 32 gave the same result.
+
+.. list-table:: Trial trees on the trial 2 placement (clk, SS)
+   :header-rows: 1
+
+   * - Tree
+     - Earliest register (ps)
+     - Latest register (ps)
+     - Spread (ps)
+   * - settings alone
+     - 200
+     - 555
+     - 355
+   * - with level balancing
+     - 345
+     - 553
+     - 208
+   * - level balancing, gates split at 64
+     - 323
+     - 460
+     - 136
+
+Result
+------
+
+``make check-clock`` measures the late arrival of the rising edge at every register and
+SRAM clock pin, with the constraints' derates, and holds the mean and the largest to 350
+ps and the spread to 80 ps. On ``cts1`` it fails::
+
+    Clock clk: 16020 sinks
+      latency mean 410.5 ps, min 352.4 ps (u_weight_buffer/u_weight1/read_data[0]$_DFFE_PP_/CLK), max 470.4 ps (u_frame_store/u_frame1/u_ram/clk)
+      latency percentiles (ps): 1% 372.5, 5% 378.0, 50% 411.7, 95% 430.9, 99% 444.5
+      FAIL  clk mean insertion delay 410.5 ps, limit 350.0 ps
+      FAIL  clk largest insertion delay 470.4 ps, limit 350.0 ps
+      FAIL  clk skew 118.0 ps, limit 80.0 ps
+    Clock axi_clk: 98 sinks
+      ok    axi_clk mean insertion delay 236.1 ps, limit 350.0 ps
+      ok    axi_clk skew 6.3 ps, limit 80.0 ps
+      FAIL  axi_clk mean less clk mean -174.4 ps, limit 80.0 ps
+    check_clock: 9 checks, 4 failed
+
+.. list-table:: Clock latency at SS after the tree
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Mean (ps)
+     - Largest (ps)
+     - Spread (ps)
+     - Limit
+   * - ``clk``
+     - 16,020
+     - 410.5
+     - 470.4
+     - 118.0
+     - 350 and 80
+   * - ``axi_clk``
+     - 98
+     - 236.1
+     - 239.2
+     - 6.3
+     - 350 and 80
+
+The SRAM clock pins are the latest sinks (414 to 470 ps). Each hangs on the leaf of its
+nearest free-running register, which lies 2 to 37 um away across the channel, so the pin
+arrives 4 to 60 ps after the mean. Of all sinks, 98% lie between 372 and 445 ps.
+``axi_clk`` lands 174 ps before ``clk``, because the builder balances each clock alone,
+and the crossings between the AXI slave and the register file see that offset.
+
+To see the check fail on a limit that the tree cannot meet, ``make check-clock
+INSERTION_LIMIT=200 SKEW_LIMIT=5`` also fails every ``axi_clk`` item (7 of 9 checks
+failed). Either way make exits with status 2.
+
+Timing repair after the tree
+----------------------------
+
+``post_cts.tcl`` reads the constraints again with the tree built, so the port budgets
+count from the mean register arrival, and repairs setup and hold with a hold margin of
+10 ps.
+
+.. list-table:: Slack at SS (setup) and over both corners (hold), placement parasitics
+   :header-rows: 1
+
+   * - Point
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Added cells
+   * - tree built, constraints read again
+     - -273.1
+     - -50,528
+     - -108.2
+     -
+   * - after repair and legalization
+     - -63.4
+     - -185.4
+     - -20.7
+     - 48 setup and 11,850 hold buffers, +3.5% area
+
+The worst setup path left is ``rst_n`` to ``u_core_reset/stage1``, which holds the
+constraints' 444 ps bound from the pin to the synchronizer's first stage and misses it by
+63 ps. That path was not examined further. Hold repair stopped at -20.8 ps on the scan inputs of
+``u_frame_store/u_frame0/read_data``::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 7864 endpoints with hold violations.
+        final |       0 |   11850 |            0 |    +3.5% | -20.841 | -441.080 | u_frame_store/u_frame0/read_data[44]$_DFFE_PP_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+After the tree the block has 135,157 cells in 17,332 um2, 55.5% of the L-shaped core with
+the SRAMs (53.7% at the floorplan with the hold allowance), and 0.77% of its cells are
+SLVT.
+
+Next steps
+----------
+
+The insertion delay and the skew are still over the specification's limits. The next
+attempts, in order:
+
+- put a buffer of its own beside each SRAM clock pin, fed from an early point of the
+  tree, so that the SRAMs land on the register mean;
+- drive the root from a buffer placed at the ``clk`` pin, since the port's BUFx2 driver
+  spends 70 to 80 ps on the wire to the builder's root today;
+- delay the ``axi_clk`` tree onto the ``clk`` mean with buffers at its root.
+
+The 11,850 hold buffers are about three times the floorplan's allowance of 4,000 and
+follow largely from the spread, so they should fall with it.

@@ -4,7 +4,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 ![Placed engine](runs/placed.png)
 
-*Global placement of the RTL of commit a831c0f (run `trial 2`): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive). The notch is the empty south-east corner.*
+*Detailed placement of commit 10106d8 (run `trial 4`): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive). The notch is the empty south-east corner.*
 
 The block is **not signed off**. It has reached placement; clock tree, routing and the full sign-off run are open.
 
@@ -14,11 +14,11 @@ The block is **not signed off**. It has reached placement; clock tree, routing a
 |---|---|---|---|
 | Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | bench `workload`, 9cbfbed |
 | Bit-exact against the model | every state word | all 11 bench runs pass | `signoff --only bench`, 9cbfbed |
-| Core clock at SS | 888.9 ps | WNS -138.8 ps after detailed placement, before any setup repair or clock tree | `trial 3`, adde664 |
-| Hold at FF | met | -12.5 ps after placement, before hold repair | `trial 3`, adde664 |
+| Core clock at SS | 888.9 ps | WNS -41.2 ps, TNS -3.61 ns after detailed placement, before any setup repair or clock tree (aim at this stage: -44 ps) | `trial 4`, 10106d8 |
+| Hold at FF | met | -7.8 ps after placement, before hold repair | `trial 4`, 10106d8 |
 | Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run | bench checker, 9cbfbed |
-| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | constrained and accepted by the early sign-off | `signoff --early`, adde664 |
-| Starting utilization | 54% | 53.4% on the L, with the hold-buffer allowance | `trial 3`, adde664 |
+| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | constrained and accepted by the early sign-off (SIGNOFF PARTIAL, every judged check passes) | `signoff --early` on `trial 4`, with the constraints of the current commit |
+| Starting utilization | 54% | 53.4% on the L, with the hold-buffer allowance | `trial 4`, 10106d8 |
 | Clock insertion delay, skew | at most 350 ps, within 80 ps | not yet built | |
 | SLVT share | at most 28% of cells | 0.1% after placement | `trial 2`, a831c0f |
 | Static IR drop | within 3% per rail | not yet run | |
@@ -43,7 +43,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Mutant survivors | four survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, frame read captures in idle cycles, and one byte rewrite in the column feed |
 | Coverage in CI | passes when run, joins CI at RTL freeze |
 | Clock tree, routing, ECO, GDS | not yet run |
-| Placed setup timing | -138.8 ps before repair against the aim of -44 ps; the size-change check's cone, now registered for trial 4 |
+| Placed setup timing | -41.2 ps before repair; the worst cone runs from the weight word's valid bit through the framer and the buffer into the column feed |
 | Full sign-off | not yet run; no SIGNOFF PASS |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
 | Hand-off views | LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC not yet written |
