@@ -190,7 +190,7 @@ check-clock:
 check-groute:
 	@test -f $(RESULTS)/5_1_grt.odb || { echo "no global route: run make groute"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_groute.tcl RUN_LOG_NAME_STEM=check_groute \
-	  CHECK_DB=$(RESULTS)/5_1_grt.odb CHECK_GUIDES=$(RESULTS)/route.guide GROUTE_LOG=$(LOGS)/5_1_grt.log $(CHECK_LIMITS)
+	  CHECK_DB=$(RESULTS)/5_1_grt.odb GROUTE_LOG=$(LOGS)/5_1_grt.log $(CHECK_LIMITS)
 
 check-vt:
 	@test -n "$(CHECK_DB)" && test -f "$(CHECK_DB)" || { echo "no database to check in $(RESULTS)"; exit 1; }

@@ -66,3 +66,23 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - not routed
      - 16,778
      - placement_timing.rst
+   * - cts1, clock tree on the trial 3 placement
+     - adde664 placement, tree settings of afbdb66
+     - clock tree, repaired
+     - -63.4
+     - -0.19
+     - -20.7 (both corners)
+     - not routed
+     - not routed
+     - 17,332
+     - clock_tree.rst
+   * - cts1, global route
+     - as above
+     - global route, repaired
+     - -64.9
+     - -0.25
+     - 7.0
+     - 0
+     - not routed
+     - 17,417
+     - global_route.rst

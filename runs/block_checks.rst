@@ -53,7 +53,8 @@ to 115.
 Results
 -------
 
-The database checks ran on ``base`` (detailed placement) and ``cts1`` (clock tree).
+The database checks ran on ``base`` (detailed placement) and ``cts1`` (clock tree and
+global route).
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +66,15 @@ The database checks ran on ``base`` (detailed placement) and ``cts1`` (clock tre
      - fails on ``cts1``: ``clk`` mean 410.5 ps, largest 470.4 ps, spread 118.0 ps
        (see the clock tree record)
      - ``INSERTION_LIMIT=200 SKEW_LIMIT=5``: ``axi_clk`` fails as well, 7 of 9 checks
+   * - ``check-groute``
+     - fails on ``cts1``: setup -64.9 ps at SS (the ``rst_n`` bound), overflow 0, hold
+       7.0 ps at FF and 15.5 ps at SS (see the global route record)
+     - ``SETUP_LIMIT=-70 HOLD_LIMIT=10``: fails on hold at FF alone
    * - ``check-vt``
-     - passes, SLVT 0.77% of 128,376 cells on ``cts1`` (5 cells on ``base``)
+     - passes, SLVT 0.86% of 129,436 cells after global route (5 cells on ``base``)
      - ``SLVT_LIMIT=0.001``: ``FAIL  SLVT 0.00% of 113087 cells, limit 0.00%``
    * - ``check-utilization``
-     - passes, 53.7% at the floorplan and 55.5% on ``cts1``
+     - passes, 53.7% at the floorplan and 55.6% after global route
      - ``FINAL_LIMIT=50``: ``FAIL  final utilization 55.5%, limit 50%``
    * - ``check-pins``
      - passes on ``base``, 78 checks

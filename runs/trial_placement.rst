@@ -49,14 +49,6 @@ that rests on SRAM timing is an estimate, because the SRAMs have a typical view 
      - not routed
      - not routed
      - 16,086 (53.4%)
-   * - cts1, current netlist (clock tree record)
-     - clock tree, repaired
-     - -63.4
-     - -0.19
-     - -20.7 (both corners)
-     - not routed
-     - not routed
-     - 17,332 after the tree (55.5%)
 
 Synthesis
 ---------

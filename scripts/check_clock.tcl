@@ -1,7 +1,8 @@
 # Clock tree check
 
 # Run inside the flow's environment with the slow corner alone (make check-clock).
-# CHECK_DB is the database with the built tree. Limits are in ps.
+# CHECK_DB is the database with the built tree, timed with placement parasitics and clock
+# wires on M5 as in the flow. Limits are in ps.
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
 set failures 0
@@ -31,15 +32,9 @@ puts "Clock tree of $::env(CHECK_DB) at SS"
 set ::clock_tree_built 1
 read_sdc $::env(DEWBERRY_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "global_routing"} {
-  read_guides $::env(CHECK_GUIDES)
-  estimate_parasitics -global_routing
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
-puts "  parasitics estimated from [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "placement"}]"
+estimate_parasitics -placement
 
 # Collect the sinks of each clock
 # Sinks are the register clock pins and the SRAM clock pins. Clock gates are inner nodes
@@ -57,7 +52,7 @@ foreach clock {clk axi_clk} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && "[$inst getName]/clk" ni [dict get $sinks clk]} {
     dict lappend sinks clk "[$inst getName]/clk"
   }
 }
@@ -75,6 +70,7 @@ foreach clock {clk axi_clk} {
   set sum 0.0
   set count 0
   set unclocked {}
+  set arrivals {}
   set low_pin ""
   set high_pin ""
   foreach name $names {
@@ -84,6 +80,7 @@ foreach clock {clk axi_clk} {
       continue
     }
     set sum [expr {$sum + $arrival}]
+    lappend arrivals $arrival
     incr count
     if {$low_pin eq "" || $arrival < $low} {
       set low $arrival
@@ -101,6 +98,12 @@ foreach clock {clk axi_clk} {
   set mean [expr {$sum / $count}]
   dict set means $clock $mean
   puts [format "  latency mean %.1f ps, min %.1f ps (%s), max %.1f ps (%s)" $mean $low $low_pin $high $high_pin]
+  set arrivals [lsort -real $arrivals]
+  set percentiles {}
+  foreach percent {1 5 50 95 99} {
+    lappend percentiles [format "%d%% %.1f" $percent [lindex $arrivals [expr {($count - 1) * $percent / 100}]]]
+  }
+  puts "  latency percentiles (ps): [join $percentiles {, }]"
   pass_or_fail [expr {$mean <= $insertion_limit}] [format "%s mean insertion delay %.1f ps, limit %.1f ps" $clock $mean $insertion_limit]
   pass_or_fail [expr {$high <= $insertion_limit}] [format "%s largest insertion delay %.1f ps, limit %.1f ps" $clock $high $insertion_limit]
   pass_or_fail [expr {$high - $low <= $skew_limit}] [format "%s skew %.1f ps, limit %.1f ps" $clock [expr {$high - $low}] $skew_limit]

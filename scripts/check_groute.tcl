@@ -1,7 +1,7 @@
 # Global route check
 
 # Run inside the flow's environment (make check-groute), before any detailed route.
-# CHECK_DB is the globally routed database with its guides and the global route's log.
+# CHECK_DB is the globally routed database and GROUTE_LOG the global route's log.
 # Slack limits are in ps.
 set setup_limit [expr {[info exists ::env(SETUP_LIMIT)] ? $::env(SETUP_LIMIT) : 0.0}]
 set hold_limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : 0.0}]
@@ -37,20 +37,40 @@ if {$overflow eq ""} {
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(CHECK_DB)] [file rootname [file tail $::env(CHECK_DB)]].sdc
 puts "Timing, $::env(CHECK_DB)"
-read_guides $::env(CHECK_GUIDES)
 set_propagated_clock [all_clocks]
+
+# Estimate parasitics from the guides stored in the database
+# read_guides on the guide file would replace them with guides that carry no vias, and the
+# estimate then comes out wrong (GRT-0008).
 estimate_parasitics -global_routing
 
 # Report slack at each corner
-foreach {scene kind limit} [list slow max $setup_limit fast min $hold_limit slow min $hold_limit] {
+# The worst slack of a corner is the least slack among the endpoints that report_checks
+# lists for it.
+proc worst_slack {delay scene} {
   sta::redirect_string_begin
-  report_worst_slack -$kind -scenes $scene -digits 1
-  report_tns -$kind -scenes $scene -digits 1
+  report_checks -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1 -format end
   set report [sta::redirect_string_end]
-  regexp {worst slack \S+ (\S+)} $report -> slack
-  regexp {tns \S+ (\S+)} $report -> tns
-  set name [expr {$kind eq "max" ? "setup" : "hold"}]
-  judge [expr {$slack >= $limit}] [format "%s at %s: worst slack %s ps, total %s ps, limit %s ps" $name $scene $slack $tns $limit]
+  set worst ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^\S+( \(\S+\))?\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)} $line -> cell required arrival slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+foreach {delay scene limit} [list max slow $setup_limit min fast $hold_limit min slow $hold_limit] {
+  set slack [worst_slack $delay $scene]
+  set name [expr {$delay eq "max" ? "setup" : "hold"}]
+  if {$slack eq ""} {
+    judge 0 "$name at $scene: no path reported"
+  } else {
+    judge [expr {$slack >= $limit}] [format "%s at %s: worst slack %.1f ps, limit %s ps" $name $scene $slack $limit]
+  }
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end

@@ -70,11 +70,7 @@ if ! iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" scripts/$bench.sv "$out/de
 fi
 echo "rtl_sim: running $bench $*"
 vvp -n "$out/$bench.vvp" "$@" 2>&1 | tee "$out/$bench.log" | grep -v '^warning: ce_in'
-if [ "$(tail -n 1 "$out/$bench.log")" != "CHECK PASS" ] && ! grep -q '^CHECK PASS$' "$out/$bench.log"; then
-  echo "rtl_sim: $test FAILED"
-  exit 1
-fi
-if grep -q '^CHECK FAIL' "$out/$bench.log"; then
+if ! grep -q '^CHECK PASS$' "$out/$bench.log" || grep -q '^CHECK FAIL' "$out/$bench.log"; then
   echo "rtl_sim: $test FAILED"
   exit 1
 fi

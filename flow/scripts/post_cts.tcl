@@ -1,7 +1,6 @@
-# Constraints after the clock tree
+# After the clock tree
 
 set block [ord::get_db_block]
-set clock_port [$block findBTerm clk]
 
 # Follow a clock net up through buffers and inverters to its port
 proc clock_source {net} {

@@ -1,0 +1,96 @@
+Global route on the first clock tree
+====================================
+
+The clock tree database of ``cts1`` (see the clock tree record) was routed globally with
+repair, with signals on M2 to M7 (the platform keeps M1 for pins) and the grid alone on
+M8 and M9::
+
+    make groute FLOW_VARIANT=cts1
+
+The run took 35 minutes on 8 threads: 11 minutes of pin access, 1.5 minutes of routing
+and 18 minutes of timing repair, most of it hold. The figures below are from ``make
+check-groute``, which times the stored global route in a session of its own. The SRAM
+figures are estimates, because the SRAMs have a typical view only.
+
+Congestion
+----------
+
+The router needed three extra iterations to clear its first overflow, and the final
+report shows none::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 3/30
+    [INFO GRT-0096] Final congestion report:
+    Total          5718478       1124946           19.67%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 856550 um
+
+Usage is 19.7% of the derated resources over M2 to M7. ASAP7 has no antenna rules, so
+the antenna repair found nothing (``Found 0 net violations``).
+
+Timing
+------
+
+.. list-table:: Slack after global route with repair
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - Hold at FF (ps)
+     - Hold at SS (ps)
+   * - clock tree, placement parasitics
+     - -63.4
+     - -185.4
+     - -20.7 (both corners)
+     -
+   * - global route, before repair
+     - -72.2
+     - -5,299
+     - -22.2 (both corners)
+     -
+   * - global route, after repair
+     - -64.9
+     - -245.8
+     - 7.0
+     - 15.5
+
+::
+
+    ok    overflow 0 at 19.67% usage
+    FAIL  setup at slow: worst slack -64.9 ps, limit 0.0 ps
+    ok    hold at fast: worst slack 7.0 ps, limit 0.0 ps
+    ok    hold at slow: worst slack 15.5 ps, limit 0.0 ps
+    check_groute: 1 failed
+
+Hold repair added 1,007 buffers to the 11,850 of the tree step. Two groups of setup paths
+are left:
+
+- ``rst_n`` to ``u_core_reset/stage1`` misses the constraints' 444 ps bound by 64.9 ps,
+  as after the tree. ``axi_rst_n`` meets its bound by 83.7 ps.
+- The weight buffer's read pointer and count (``u_weight_buffer/consume_pointer[*]``,
+  ``queue_count[2]``) miss by 12 to 15 ps, the cone that the trial placement record
+  already named.
+
+After the global route the block has 136,217 cells in 17,417 um2, 55.6% of the L-shaped
+core, and 0.86% of the cells are SLVT.
+
+Check faults
+------------
+
+The first version of the check read ``route.guide`` with ``read_guides`` before estimating
+parasitics. That replaces the guides stored in the database with guides that carry no
+vias, and the router warned::
+
+    [WARNING GRT-0008] The read_guides command does not allow parasitics estimation from the guides file.
+
+The timing that followed (setup +18.3 ps, the reset bound met by 103 ps, hold -39.2 ps at
+FF) did not match the router's own session, so the check now estimates from the stored
+guides. Its figures then equal the flow's final repair line (-64.9 ps). With
+``SETUP_LIMIT=-70 HOLD_LIMIT=10`` the check fails on hold at FF alone (7.0 against 10 ps),
+which shows that each item can pass and fail.
+
+Not run
+-------
+
+Detailed routing was not run, so there is no DRC count. The insertion delay and skew
+misses of the tree are carried into this database unchanged.

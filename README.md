@@ -6,7 +6,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 *Detailed placement of commit 10106d8 (run `trial 4`): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive). The notch is the empty south-east corner.*
 
-The block is **not signed off**. It has reached placement; clock tree, routing and the full sign-off run are open.
+The block is **not signed off**. It has reached global routing in a trial (no overflow, WNS -64.9 ps after repair); the clock tree misses its insertion and skew targets, and detailed routing and the full sign-off run are open.
 
 ## Targets
 
@@ -19,8 +19,8 @@ The block is **not signed off**. It has reached placement; clock tree, routing a
 | Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run | bench checker, 9cbfbed |
 | Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | constrained and accepted by the early sign-off (SIGNOFF PARTIAL, every judged check passes) | `signoff --early` on `trial 4`, with the constraints of the current commit |
 | Starting utilization | 54% | 53.4% on the L, with the hold-buffer allowance | `trial 4`, 10106d8 |
-| Clock insertion delay, skew | at most 350 ps, within 80 ps | not yet built | |
-| SLVT share | at most 28% of cells | 0.1% after placement | `trial 2`, a831c0f |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 410.5 ps, largest 470.4 ps, skew 118.0 ps; axi_clk: 236.1 ps, skew 6.3 ps (missed) | `cts1` on the `trial 3` placement, afbdb66 |
+| SLVT share | at most 28% of cells | 0.86% after global route with repair | `cts1`, afbdb66 |
 | Static IR drop | within 3% per rail | not yet run | |
 | Liberty models, pair check | within 5 ps, two instances meet | not yet written | |
 | Cell count | about 48,000 | 121,967 at first synthesis (C = 4) | first synthesis, 3d713e2 |
@@ -42,7 +42,9 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Cell count | 2.5 times the planned 48,000 cells. C = 3 would come nearer but misses the specification's step time of 25,300 cycles (33,024), so C stays at 4. |
 | Mutant survivors | four survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, frame read captures in idle cycles, and one byte rewrite in the column feed |
 | Coverage in CI | passes when run, joins CI at RTL freeze |
-| Clock tree, routing, ECO, GDS | not yet run |
+| Clock tree | clk insertion 410.5 ps mean and skew 118 ps, against 350 ps and 80 ps; repair added 11,850 hold buffers, three times the allowance (runs/clock_tree.rst) |
+| Global route | no overflow; WNS -64.9 ps after repair, on the reset synchronizer's 444 ps bound and the weight buffer (runs/global_route.rst) |
+| Detailed route, ECO, GDS | not yet run |
 | Placed setup timing | -41.2 ps before repair; the worst cone runs from the weight word's valid bit through the framer and the buffer into the column feed |
 | Full sign-off | not yet run; no SIGNOFF PASS |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
