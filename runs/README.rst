@@ -67,7 +67,7 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 16,778
      - placement_timing.rst
    * - cts1, clock tree on the trial 3 placement
-     - adde664 placement, tree settings of afbdb66
+     - adde664 placement, tree settings of 341cb7f
      - clock tree, repaired
      - -63.4
      - -0.19

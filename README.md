@@ -19,8 +19,8 @@ The block is **not signed off**. It has reached global routing in a trial (no ov
 | Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run | bench checker, 9cbfbed |
 | Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | constrained and accepted by the early sign-off (SIGNOFF PARTIAL, every judged check passes) | `signoff --early` on `trial 4`, with the constraints of the current commit |
 | Starting utilization | 54% | 53.4% on the L, with the hold-buffer allowance | `trial 4`, 10106d8 |
-| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 410.5 ps, largest 470.4 ps, skew 118.0 ps; axi_clk: 236.1 ps, skew 6.3 ps (missed) | `cts1` on the `trial 3` placement, afbdb66 |
-| SLVT share | at most 28% of cells | 0.86% after global route with repair | `cts1`, afbdb66 |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 410.5 ps, largest 470.4 ps, skew 118.0 ps; axi_clk: 236.1 ps, skew 6.3 ps (missed) | `cts1` on the `trial 3` placement, scripts of 341cb7f |
+| SLVT share | at most 28% of cells | 0.86% after global route with repair | `cts1`, scripts of 341cb7f |
 | Static IR drop | within 3% per rail | not yet run | |
 | Liberty models, pair check | within 5 ps, two instances meet | not yet written | |
 | Cell count | about 48,000 | 121,967 at first synthesis (C = 4) | first synthesis, 3d713e2 |
