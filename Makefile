@@ -138,7 +138,7 @@ ci-units:
 	bash tests/unit/io/run.sh
 
 ci-function: model-check ci-units
-	signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants
+	signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage
 
 ci-layout: ci-flow
 	signoff run signoff/dewberry_gru.toml --early $(HANDOFF)/placed.odb
@@ -146,46 +146,60 @@ ci-layout: ci-flow
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
 
-# Clock tree, routing and checks after placement
-# These stages run on the databases in the results folder and never rebuild the placement.
-# PLACE_VARIANT names a variant whose detailed placement a new variant starts from.
-PLACE_VARIANT ?= $(FLOW_VARIANT)
-PLACED_DB     := $(WORK_HOME)/results/asap7/dewberry_gru/$(PLACE_VARIANT)/3_place.odb
+# Clock tree, routing, ECO and the final database
+# Each stage restarts when its own inputs change. The ECO stage reads the routed database
+# of the variant and writes the variant ECO_VARIANT, from which the GDS is made.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_VARIANT)
+STAGE_INPUTS_cts    = $(CONSTRAINTS) flow/settings/cts.mk $(wildcard flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
+	flow/scripts/clock_sinks.tcl flow/scripts/scan_order.tcl)
+STAGE_INPUTS_groute = flow/settings/route.mk
+STAGE_INPUTS_eco    = flow/scripts/eco.tcl flow/settings/eco.mk
 
-.PHONY: cts groute route final check-clock check-groute check-vt check-utilization check-pins \
-	check-chain check-xprop checks-after-place
+.PHONY: cts groute route eco final
 
-cts:
-	@test -f $(PLACED_DB) || { echo "no placed database $(PLACED_DB): run make detailed-place"; exit 1; }
-	if [ "$(PLACE_VARIANT)" != "$(FLOW_VARIANT)" ]; then \
-	  mkdir -p $(RESULTS) && cp $(PLACED_DB) $(PLACED_DB:.odb=.sdc) $(RESULTS)/; fi
+cts: $(RESULTS)/4_cts.odb
+groute: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+eco: $(ECO_RESULTS)/5_route.odb
+final: $(ECO_RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.md5
 	$(ORFS) do-4_1_cts do-4_cts
 
-groute:
-	@test -f $(RESULTS)/4_cts.odb || { echo "no clock tree database: run make cts"; exit 1; }
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/groute.md5
 	$(ORFS) do-5_1_grt
 
-route:
-	@test -f $(RESULTS)/5_1_grt.odb || { echo "no global route: run make groute"; exit 1; }
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final:
-	@test -f $(RESULTS)/5_route.odb || { echo "no routed database: run make route"; exit 1; }
-	$(ORFS) do-finish
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Checks after placement
-# CHECK_DB names the database to judge, by default the latest of the variant. The limits
-# can be given on the command line to see a check fail.
-LATEST_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(HANDOFF)/
+
+# The block's own checks
+# CHECK_DB names the database to judge, by default the final one if it exists and else
+# the latest of the variant. The limits can be given on the command line to see a check
+# fail.
+LATEST_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb \
+	$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
 CHECK_DB ?= $(LATEST_DB)
 CHECK_LIMITS = $(if $(INSERTION_LIMIT),INSERTION_LIMIT=$(INSERTION_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
 	$(if $(SLVT_LIMIT),SLVT_LIMIT=$(SLVT_LIMIT)) $(if $(SETUP_LIMIT),SETUP_LIMIT=$(SETUP_LIMIT)) \
 	$(if $(HOLD_LIMIT),HOLD_LIMIT=$(HOLD_LIMIT)) $(if $(FINAL_LIMIT),FINAL_UTILIZATION_LIMIT=$(FINAL_LIMIT))
 
+.PHONY: check-clock check-groute check-vt check-utilization check-pins check-chain check-xprop checks-after-place
+
 check-clock:
-	@test -f $(RESULTS)/4_cts.odb || { echo "no clock tree database: run make cts"; exit 1; }
+	@test -n "$(CHECK_DB)" && test -f "$(CHECK_DB)" || { echo "no database to check in $(RESULTS)"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock CORNERS=slow \
-	  CHECK_DB=$(RESULTS)/4_cts.odb $(CHECK_LIMITS)
+	  CHECK_DB=$(CHECK_DB) $(CHECK_LIMITS)
 
 check-groute:
 	@test -f $(RESULTS)/5_1_grt.odb || { echo "no global route: run make groute"; exit 1; }
@@ -198,13 +212,15 @@ check-vt:
 
 check-utilization:
 	@test -n "$(CHECK_DB)" && test -f "$(CHECK_DB)" || { echo "no database to check in $(RESULTS)"; exit 1; }
-	@test -f $(WORK_HOME)/results/asap7/dewberry_gru/$(PLACE_VARIANT)/2_floorplan.odb || { echo "no floorplan in $(PLACE_VARIANT)"; exit 1; }
+	@test -f $(RESULTS)/2_floorplan.odb || { echo "no floorplan in $(RESULTS)"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
-	  FLOORPLAN_DB=$(WORK_HOME)/results/asap7/dewberry_gru/$(PLACE_VARIANT)/2_floorplan.odb CHECK_DB=$(CHECK_DB) $(CHECK_LIMITS)
+	  FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb CHECK_DB=$(CHECK_DB) $(CHECK_LIMITS)
 
-# The pin offsets are part of the floorplan check, on the variant that placed the block.
+# The pin offsets and the notch are part of the floorplan check.
 check-pins:
-	$(MAKE) --no-print-directory check-floorplan FLOW_VARIANT=$(PLACE_VARIANT) CHECK_STAGE=detailed
+	@test -n "$(CHECK_DB)" && test -f "$(CHECK_DB)" || { echo "no database to check in $(RESULTS)"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_pins \
+	  CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=detailed
 
 check-chain:
 	bash scripts/rtl_sim.sh chain $(SIM_ARGS)
@@ -213,3 +229,22 @@ check-xprop:
 	bash scripts/rtl_sim.sh xprop $(SIM_ARGS)
 
 checks-after-place: check-vt check-utilization check-pins check-chain check-xprop
+
+# Sign-off
+# Every stage whose inputs changed is rebuilt down to the GDS. The sign-off command and
+# each of the block's own checks then run, each even when an earlier one failed, and the
+# target fails if any did.
+BLOCK_CHECKS := check-xprop check-chain check-scan check-utilization check-vt check-clock check-pins
+
+.PHONY: signoff signoff-command block-checks
+
+signoff: final
+	$(MAKE) --no-print-directory -k signoff-command block-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb
+
+signoff-command:
+	signoff run signoff/dewberry_gru.toml $(SIGNOFF_ARGS)
+
+block-checks:
+	@failed=""; for check in $(BLOCK_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "block checks failed:$$failed"; exit 1; fi; echo "block checks: all passed"

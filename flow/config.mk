@@ -29,3 +29,4 @@ include $(FLOW_DIR)/settings/floorplan.mk
 include $(FLOW_DIR)/settings/place.mk
 include $(FLOW_DIR)/settings/cts.mk
 include $(FLOW_DIR)/settings/route.mk
+include $(FLOW_DIR)/settings/eco.mk

@@ -3,10 +3,13 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+variant = "base_eco"
+
 [files]
 synth = "build/flow/results/asap7/dewberry_gru/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dewberry_gru/base/6_final.odb"
-gds = "build/flow/results/asap7/dewberry_gru/base/6_final.gds"
+odb = "build/flow/results/asap7/dewberry_gru/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dewberry_gru/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -100,9 +100,11 @@ set_output_delay {*}$axi_clock -min 0 $axi_scan_out
 # Resets
 # rst_n and axi_rst_n are asynchronous at the port and reach only the first stage of
 # their two-stage synchronizers. The bound keeps each synchronizer next to its pin, and
-# hold is not checked because the synchronizer resolves any arrival.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
+# hold is not checked because the synchronizer resolves any arrival. Their input delay
+# counts from the ideal clock edge, so that the bound covers the wire from the pin alone
+# and not the tree's insertion delay as well.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency $half_period -from [get_ports {rst_n axi_rst_n}]
 # Asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
