@@ -170,8 +170,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.md5
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/groute.md5
 	$(ORFS) do-5_1_grt
 
+# Detailed routing takes most of the run, so it gets more threads. The count is fixed,
+# since the router's result depends on it.
+ROUTE_CORES := 12
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	mkdir -p $(ECO_RESULTS)
@@ -227,6 +231,15 @@ check-chain:
 
 check-xprop:
 	bash scripts/rtl_sim.sh xprop $(SIM_ARGS)
+
+# Scan shift simulation of the final netlist
+# SCAN_NETLIST names another netlist and SCAN_DB a database to write one from. SCAN_ARGS
+# passes options such as --length 5=1000, which expects the wrong length to see the check fail.
+SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+
+.PHONY: check-scan
+check-scan:
+	bash scripts/scan_shift.sh $(if $(SCAN_DB),--database $(SCAN_DB),--netlist $(SCAN_NETLIST)) $(SCAN_ARGS)
 
 checks-after-place: check-vt check-utilization check-pins check-chain check-xprop
 

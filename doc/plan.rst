@@ -306,6 +306,15 @@ The SRAMs stand in a north band one state SRAM high (84 um), so that no stack of
 
 Signals route on M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6, M5 straps over the SRAMs that tie their M4 supply stripes to the M6 straps, and M8 (horizontal) and M9 (vertical) straps over the L that are the block's supply pins and continue across abutted engines. Because M6 and M8 both run east to west, narrow M7 straps under the M9 straps join them. The straps are clipped to the L.
 
+Clock tree
+----------
+
+Each clock enters at its pin on the north edge and drives an SLVT BUFx24 root buffer next to the pin, so the port's own driver sees one short wire. The tree below each root buffer is built of SLVT BUFx12 only. About 11,500 of the 16,020 ``clk`` sinks sit behind clock gates, so the gates decide the tree's shape. Every gate with more than 24 registers is split before the tree is built into copies that share its clock, enable and test enable, each placed at the middle of a compact group of at most 24 registers, found by halving the group along its longer side. The copies are SLVT ICGx4 cells and drive their registers directly, so a gated branch ends in a gate where a free-running branch ends in a leaf buffer, and both have the same depth.
+
+The SRAM clock pins are left out of the tree while it is built, because the builder would put them on a tree of their own. Each SRAM then gets its own buffer next to its pin, fed from the net above the leaf of its nearest register. After the tree, each leaf is judged by the mean arrival at its sinks: a leaf more than 25 ps early gets delay buffers at its input, and a leaf buffer more than 35 ps late is fed one level higher. The ``axi_clk`` tree is short, so buffers are added ahead of its root buffer until its mean lies within 10 ps of the ``clk`` mean, which keeps the register-file crossings on one edge.
+
+The scan chains are stitched by location before the tree exists. After it, each chain keeps its flip-flops, but the flip-flops on one leaf are made consecutive, so most shift paths start and end on one leaf and need no hold buffer.
+
 Throughput
 ----------
 
