@@ -86,3 +86,33 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - not routed
      - 17,417
      - global_route.rst
+   * - base, designed clock tree
+     - RTL of 10106d8, scripts of 5d36a9a
+     - clock tree, repaired
+     - -1.3
+     - -0.002
+     - -23.2 (both corners)
+     - not routed
+     - not routed
+     - 53.7% of the core with the SRAMs (116,400 cells)
+     - clock_tree.rst
+   * - base, global route
+     - as above
+     - global route, repaired
+     - -19.0
+     - -0.03
+     - 10.0
+     - 0
+     - not routed
+     - 53.3% of the core with the SRAMs (116,966 cells)
+     - global_route.rst
+   * - base2, tree with a second leaf pass
+     - RTL of 10106d8, scripts not kept
+     - clock tree, repaired
+     - 0.6
+     - 0
+     - 10.0
+     - not routed
+     - not routed
+     -
+     - clock_tree.rst (skew 176 ps, dropped)

@@ -1,5 +1,11 @@
-Clock tree on the third netlist
-===============================
+Clock tree
+==========
+
+The tree that the flow builds today is the designed tree of run ``base`` (second part).
+The first part records the stock-based tree ``cts1`` that it replaced.
+
+First tree, cts1
+----------------
 
 The first clock tree was built on the detailed placement of the current RTL (variant
 ``base``), in the variant ``cts1``::
@@ -12,7 +18,7 @@ placement parasitics and clock wires estimated on M5. The SRAM figures are estim
 because the SRAMs have a typical view only.
 
 Tree structure
---------------
+^^^^^^^^^^^^^^
 
 Three trial trees were built first on the placement of the earlier netlist (trial 2),
 without timing repair. With the settings of ``flow/settings/cts.mk`` alone the builder
@@ -57,7 +63,7 @@ to 323 to 460 ps, with 54 delay buffers instead of 73. A limit of 32 gave the sa
      - 136
 
 Result
-------
+^^^^^^
 
 ``make check-clock`` measures the late arrival of the rising edge at every register and
 SRAM clock pin, with the constraints' derates, and holds the mean and the largest to 350
@@ -108,7 +114,7 @@ INSERTION_LIMIT=200 SKEW_LIMIT=5`` also fails every ``axi_clk`` item (7 of 9 che
 failed). Either way make exits with status 2.
 
 Timing repair after the tree
-----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``post_cts.tcl`` reads the constraints again with the tree built, so the port budgets
 count from the mean register arrival, and repairs setup and hold with a hold margin of
@@ -148,7 +154,7 @@ the SRAMs (53.7% at the floorplan with the hold allowance), and 0.77% of its cel
 SLVT.
 
 Next steps
-----------
+^^^^^^^^^^
 
 The insertion delay and the skew are still over the specification's limits. The next
 attempts, in order:
@@ -161,3 +167,144 @@ attempts, in order:
 
 The 11,850 hold buffers are about three times the floorplan's allowance of 4,000 and
 follow largely from the spread, so they should fall with it.
+
+Designed tree, run base
+-----------------------
+
+The tree was redesigned on the detailed placement of the current RTL, judged in trials
+that build the tree and time it with placement parasitics at SS, without repair. Each
+trial took about seven minutes on two threads. The figures below are the late arrival of
+the rising edge at the 16,020 ``clk`` sinks (registers and SRAM clock pins).
+
+.. list-table:: Tree trials (clk at SS, no repair)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Shift inputs short of hold
+   * - A
+     - root buffer at the pin, scan order by leaf, LVT BUFx12 (settings of cts1)
+     - 428.0
+     - 362.4
+     - 483.6
+     - 1,008
+   * - B
+     - SLVT BUFx12
+     - 390.4
+     - 337.6
+     - 447.1
+     - 923
+   * - E, F, G
+     - gates split at 16 or 24 by halving, clock-gate clustering of 8 or 10 within 30 um
+     - 382.6 to 395.8
+     - 297.3 to 333.2
+     - 446.1 to 447.0
+     - 937 to 1,024
+   * - H, L
+     - builder told to ignore insertion delay
+     - 325.4 to 331.4
+     - 234.0 to 238.6
+     - 378.0 to 397.0
+     - 765 to 930
+   * - J
+     - gates split at 24 drive their registers directly (only the root nets get a tree), SLVT ICGx4
+     - 343.6
+     - 289.0
+     - 397.6
+     - 509
+   * - M
+     - J, root buffer put back at the pin after the tree
+     - 293.8
+     - 239.6
+     - 352.9
+     - 540
+   * - P
+     - M, early leaves padded, late leaf buffers fed one level up, axi_clk delayed onto clk
+     - 295.0
+     - 267.9
+     - 340.2
+     - 528
+
+Three causes were found in the paths. The builder balanced the clock-gate tree against the
+register tree with up to five delay buffers at the root of the register tree (about 120
+ps), because each split gate had two or three levels of buffers below it. With the gates
+split into groups of at most 24 and only the root nets given a tree (``-clk_nets``), a gate
+drives its registers directly, the builder inserted no delay buffer, and the mean fell by
+about 50 ps. The builder also moves the root buffer from the pin to the middle of the sinks
+and leaves the port's BUFx2 driver with 106 um of wire (86 ps, 159 ps slew)::
+
+     1   24.8  159.4   85.8   85.8 ^ clk (in)
+     2    4.5   25.0   41.4  127.2 ^ clk_root_buffer/Y (BUFx24_ASAP7_75t_SL)
+
+Putting it back at the pin (and removing the two wire buffers that the builder's repair
+then put on the ``axi_clk`` port net) gained another 50 ps. The last spread came from a
+few branches one buffer shallower or deeper than the rest, which the leaf pass evens out.
+
+Ordering each chain by leaf took the leaf changes along the chains from 10,481 to 1,644.
+
+Result
+^^^^^^
+
+Run ``base`` built the tree of trial P with timing repair (scripts of commit 5d36a9a)::
+
+    make groute
+
+The tree step took 10 minutes on 8 threads. ``make check-clock`` on its database::
+
+    Clock clk: 16021 sinks
+      latency mean 296.4 ps, min 265.9 ps (u_gate_unit/g_lane[1].u_lane/blend_activation[16]$_DFF_P_/CLK), max 359.7 ps (u_gate_unit/g_store[2].g_row[7].input_entry[2]$_DFF_P_/CLK)
+      latency percentiles (ps): 1% 270.6, 5% 278.6, 50% 293.4, 95% 327.8, 99% 340.7
+      ok    clk mean insertion delay 296.4 ps, limit 350.0 ps
+      FAIL  clk largest insertion delay 359.7 ps, limit 350.0 ps
+      FAIL  clk skew 93.8 ps, limit 80.0 ps
+    Clock axi_clk: 98 sinks
+      ok    axi_clk skew 5.7 ps, limit 80.0 ps
+      ok    axi_clk mean less clk mean -4.4 ps, limit 80.0 ps
+
+.. list-table:: Clock tree at SS, placement parasitics
+   :header-rows: 1
+
+   * - Run
+     - clk mean (ps)
+     - clk largest (ps)
+     - clk skew (ps)
+     - axi_clk mean (ps)
+     - Hold buffers (tree and global route)
+     - Cells after global route
+   * - ``cts1``
+     - 410.5
+     - 470.4
+     - 118.0
+     - 236.1
+     - 11,850 and 1,007
+     - 136,217
+   * - ``base``
+     - 296.4
+     - 359.7
+     - 93.8
+     - 292.0
+     - 105 and 449
+     - 116,966
+
+The mean meets the specification. The largest arrival and the skew still miss by 9.7 ps
+and 13.8 ps. Repair moved and resized cells after the leaf pass, and the latest leaves
+left are the input-store clock gates of gate-unit bank 2 (340 to 352 ps), whose registers
+spread over up to 15 um. The earliest are gate-lane 1 clock gates at 266 ps.
+
+A second attempt (``base2``) split the gates also by span (20 um), and ran the leaf pass
+again after repair, with late clock gates fed one level up as well. It made the skew worse,
+176 ps, with a largest arrival of 453 ps: feeding a clock gate from the net above its leaf
+buffer gave it that net's long wire. Those changes were dropped, and the flow keeps the tree
+of ``base``.
+
+Hold at FF
+^^^^^^^^^^
+
+At FF the gated branches run faster than the free-running ones, because the free
+branches carry more wire, so a hop from a gated flip-flop to a free one sees up to 86 ps
+of skew that SS does not show. Such hops are the worst hold paths left after the tree
+(-23.2 ps at ``u_state_store/u_state1/read_data[8]`` SI). The global route's repair
+closed them to +10.0 ps.

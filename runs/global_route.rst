@@ -1,5 +1,26 @@
-Global route on the first clock tree
-====================================
+Global route
+============
+
+Run base
+--------
+
+The designed tree of run ``base`` (see the clock tree record) was routed globally with
+repair in 25 minutes on 8 threads. ``make check-groute``::
+
+    ok    overflow 0 at 19.45% usage
+    FAIL  setup at slow: worst slack -19.0 ps, limit 0.0 ps
+    ok    hold at fast: worst slack 10.0 ps, limit 0.0 ps
+    ok    hold at slow: worst slack 20.3 ps, limit 0.0 ps
+
+The reset inputs now take their input delay from the ideal clock edge, so the 444 ps bound
+covers the wire from the pin alone, and both synchronizers meet it with over 340 ps to
+spare. Five endpoints miss setup, all in the gate lanes' multipliers (``u_gate_unit/g_lane[3].u_lane/u_multiplier/saved_sum[22]`` at -19.0 ps,
+the others within 5.2 ps), for a TNS of -33.5 ps. Repair added 449 hold buffers. The
+block has 116,966 cells, of which 1.22% are SLVT, at 53.3% utilization of the L-shaped core
+with the SRAMs. Detailed routing started from this database.
+
+Run cts1, on the first clock tree
+---------------------------------
 
 The clock tree database of ``cts1`` (see the clock tree record) was routed globally with
 repair, with signals on M2 to M7 (the platform keeps M1 for pins) and the grid alone on
@@ -13,7 +34,7 @@ check-groute``, which times the stored global route in a session of its own. The
 figures are estimates, because the SRAMs have a typical view only.
 
 Congestion
-----------
+^^^^^^^^^^
 
 The router needed three extra iterations to clear its first overflow, and the final
 report shows none::
@@ -28,7 +49,7 @@ Usage is 19.7% of the derated resources over M2 to M7. ASAP7 has no antenna rule
 the antenna repair found nothing (``Found 0 net violations``).
 
 Timing
-------
+^^^^^^
 
 .. list-table:: Slack after global route with repair
    :header-rows: 1
@@ -75,7 +96,7 @@ After the global route the block has 136,217 cells in 17,417 um2, 55.6% of the L
 core, and 0.86% of the cells are SLVT.
 
 Check faults
-------------
+^^^^^^^^^^^^
 
 The first version of the check read ``route.guide`` with ``read_guides`` before estimating
 parasitics. That replaces the guides stored in the database with guides that carry no
@@ -90,7 +111,9 @@ guides. Its figures then equal the flow's final repair line (-64.9 ps). With
 which shows that each item can pass and fail.
 
 Not run
--------
+^^^^^^^
 
-Detailed routing was not run, so there is no DRC count. The insertion delay and skew
-misses of the tree are carried into this database unchanged.
+Detailed routing of this database was started on 8 threads and stopped after 54 minutes,
+at 80% of its first pass (26,720 markers, 38 GB), to free the memory for run ``base``, so
+there is no DRC count. The insertion delay and skew misses of the tree are carried into
+this database unchanged.

@@ -10,104 +10,80 @@ set_propagated_clock [all_clocks]
 
 # Extract the routed parasitics
 # Both corners read the one rule set that the kit has.
-proc extract_and_read {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
   }
+} else {
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 }
-extract_and_read eco_before
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# Repair on the routed database
-# Cells move and change only where repair needs them. Fill is taken out first and put
-# back after, and every net whose pins moved is routed again from incremental guides.
+# Swap the cells of failing setup paths to the faster threshold voltage
+# The ECO changes no connection and no footprint, since the flavours of a cell share
+# their layout but for the implant, so the routing stands as it is. The resizer's own
+# repair cannot serve here: on a routed database it calls the global router for every
+# move and stops with a fault. Each round swaps the combinational cells of the failing
+# paths and times again, and a round that breaks the hold margin is taken back.
+proc worst_slack {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1.0}]
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1.0}]
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
-  remove_fillers
-  set block [ord::get_db_block]
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
-    }
+set from $::env(ECO_VT_FROM)
+set to $::env(ECO_VT_TO)
+set swapped 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d cells swapped" $round $setup $hold $swapped]
+  if {$setup >= $setup_margin} {
+    break
   }
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set nets_before [dict create]
-  foreach net [$block getNets] {
-    dict set nets_before [$net getName] [llength [$net getITerms]]
-  }
-
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-
-  # Legalize the new cells alone
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $placed {
-    if {![catch {$inst getName}]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # Drop the wires of every net whose pins changed or moved
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend changed [[$iterm getNet] getName]
-        }
+  set changes {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+      if {$inst eq "NULL" || [dict exists $changes [$inst getName]]} {
+        continue
       }
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isSequential] || [$master isBlock] || ![string match *$from $name]} {
+        continue
+      }
+      set faster [$db findMaster "[string range $name 0 end-[string length $from]]$to"]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      dict set changes [$inst getName] [list $inst $master]
+      $inst swapMaster $faster
     }
   }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-      lappend changed $name
-    }
+  if {[dict size $changes] == 0} {
+    puts "eco: no cell left to swap on the failing paths"
+    break
   }
-  set touched 0
-  foreach name [lsort -unique $changed] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
+  if {[worst_slack min] < $hold_margin && [worst_slack min] < $hold} {
+    dict for {name change} $changes {
+      lassign $change inst master
+      $inst swapMaster $master
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
+    puts "eco: round $round would break hold, taken back"
+    break
   }
-  puts "eco: $touched nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  extract_and_read eco_after
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-} else {
-  puts "eco: setup and hold meet their margins, nothing to repair"
+  incr swapped [dict size $changes]
 }
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "eco: $swapped cells swapped from $from to $to"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
