@@ -324,3 +324,8 @@ Verification
 ------------
 
 The reference model computes every state-out word from the weights, biases, frames and registers, bit for bit. The testbench drives the ports only, and checks every state-out word against the model's. It reports ``FIGURE step_cycles N``, the time between two ``state_out_last`` words in steady state of the sustained workload at H = X = 128, with the DMA always ready.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 10106d8, the last change to ``rtl/``, with the outline of the Floorplan section (241.056 um by 214.650 um less the notch). The first full pass through routing asked for no RTL change: its remaining setup misses lie in the gate lanes' multipliers and are closed by the layout. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is listed here with that reason. Coverage runs in CI from the freeze on.

@@ -85,5 +85,21 @@ report_worst_slack -min
 report_tns
 puts "eco: $swapped cells swapped from $from to $to"
 
+# Rename nets that share a name with an instance
+# The clock tree's leaf pads were named alike, which a Verilog netlist cannot hold.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name "${name}_net"
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
