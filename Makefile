@@ -155,6 +155,7 @@ STAGE_INPUTS_cts    = $(CONSTRAINTS) flow/settings/cts.mk $(wildcard flow/script
 	flow/scripts/clock_sinks.tcl flow/scripts/scan_order.tcl)
 STAGE_INPUTS_groute = flow/settings/route.mk
 STAGE_INPUTS_eco    = flow/scripts/eco.tcl flow/settings/eco.mk
+STAGE_INPUTS_final  = flow/scripts/final_report.tcl
 
 .PHONY: cts groute route eco final
 
@@ -183,8 +184,10 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.md5
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(HANDOFF)/
 
 # The block's own checks

@@ -22,7 +22,8 @@ proc cell_areas {path} {
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]]} {
+    # Fill takes FILLER and DECAP cells alike, so neither counts
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
       continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
