@@ -426,15 +426,23 @@ proc next_net {net} {
   return $net
 }
 
-# A net reaches a port directly or through the port's buffer
-proc reaches_port {net port} {
+# The nets that a net reaches through buffers
+# Port buffers sit on the chains from placement on, and hold buffers after the tree.
+proc buffered_nets {net} {
   set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
   }
-  foreach candidate $nets {
+  return $nets
+}
+
+# A net reaches a port directly or through buffers
+proc reaches_port {net port} {
+  foreach candidate [buffered_nets $net] {
     foreach bterm [$candidate getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
@@ -454,9 +462,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set seen {}
   while {1} {
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set next [$iterm getInst]
+    foreach candidate [buffered_nets $net] {
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
       }
     }
     if {$next eq "" || [dict exists $seen [$next getName]]} {

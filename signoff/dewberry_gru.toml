@@ -66,3 +66,19 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.310]
 output_ns = [0.0, 0.310]
+
+# Register map
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words, and address bits 1 and 0 are ignored (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register field lies in bits 31 to 25, and a field not listed ignores writes (Interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR (Interface, Ports)"

@@ -1,0 +1,70 @@
+Detailed route, ECO and final database
+======================================
+
+Run ``base`` was routed from its global route (see the global route record) with the
+flow's detailed router on 12 threads, then filled, passed through the ECO stage and written
+out as the final database and GDS::
+
+    make route      # here started by hand on the stored global route, NUM_CORES=12
+    make final      # ECO stage (variant base_eco), final report, GDS
+
+Detailed route
+--------------
+
+The router took 1 hour 55 minutes and 43.7 GB. Its first pass left 45,612 markers, mostly
+end-of-line keep-out on M2 at the cell pins, and the third pass brought them to a handful.
+Two metal spacing markers on M4 stayed through the last of the 64 passes::
+
+    [INFO DRT-0199]   Number of violations = 2.
+    Viol/Layer          M4
+    Metal Spacing        2
+
+The signal wires are 651,523 um long, with 1,243,706 vias, and nothing is routed above M7.
+Fill placed 162,970 filler and decap cells. ASAP7 has no antenna rules, so antenna repair
+found nothing.
+
+ECO stage
+---------
+
+The ECO stage (``flow/scripts/eco.tcl``) extracts the routed database, times both corners
+and swaps the combinational cells of each failing setup path from LVT to SLVT. The two
+flavours share their layout but for the implant, so no wire moves and no routing is
+needed. The first version used the resizer's own repair with incremental global routing,
+as the flow does before routing. Tried on the kit's small example design, it stopped in
+every form: with ``RSZ-0074`` (no global route to a pin) under ``global_route
+-start_incremental``, and with a fault in the global router's callback
+(``grt::GlobalRouter::addDirtyNet``) without it, on a pin swap, a rebuffer and a plain cell
+swap alike. The stage therefore makes its own swaps and times again after each round.
+
+::
+
+    eco: round 1, setup -6.9 ps, hold -2.5 ps, 0 cells swapped
+    eco: round 2, setup 8.7 ps, hold -2.5 ps, 71 cells swapped
+    eco: 71 cells swapped from _L to _SL
+    eco: 27 nets renamed apart from instances
+
+The stage also renames the 27 nets that the clock tree's leaf pads named after their own
+buffers (``*_clock_pad0``), which a Verilog netlist cannot hold. The scan shift check found
+them in a netlist written before the ECO.
+
+The ECO inserts no hold buffer, since that needs new wires. The -2.5 ps of hold at FF that
+the routed database shows is left open.
+
+Final report
+------------
+
+The flow's own final report deletes every routing obstruction and stopped on the ones that
+OpenROAD reserves for the L-shaped die over the notch::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+``flow/scripts/final_report.tcl`` replaces it. It keeps those obstructions, writes the
+final database, DEF, netlist and parasitics, and times the result once: setup +8.7 ps and
+hold -4.1 ps, with one parasitic set read for both corners. The sign-off figures are in the
+sign-off record.
+
+Not run
+-------
+
+No hold buffers were added after routing, and no second router pass was tried on the two
+M4 markers.
