@@ -86,8 +86,10 @@ module gru_tb_state_sink
   endfunction
 
   // Check every word against the model in order
+  // The engine takes no transfer in the core reset, and its outputs are free in the
+  // first cycles of it, so no word counts while rst_n is low.
   always @(posedge clk) begin
-    if (state_out_valid && state_out_ready) begin
+    if (state_out_valid && state_out_ready && rst_n) begin
       int index;
       logic [63:0] expected;
       bit expected_last;
