@@ -154,7 +154,7 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_VARIANT)
 STAGE_INPUTS_cts    = $(CONSTRAINTS) flow/settings/cts.mk $(wildcard flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
 	flow/scripts/clock_sinks.tcl flow/scripts/scan_order.tcl)
 STAGE_INPUTS_groute = flow/settings/route.mk
-STAGE_INPUTS_eco    = flow/scripts/eco.tcl flow/settings/eco.mk
+STAGE_INPUTS_eco    = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/settings/eco.mk
 STAGE_INPUTS_final  = flow/scripts/final_report.tcl
 
 .PHONY: cts groute route eco final
@@ -183,6 +183,7 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.md5
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc

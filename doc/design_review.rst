@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - ``irq`` from a core register launched at 888.9 ps leaves -28 ps of the 890 ps budget.
      - serious
      - Every AXI output and ``irq`` comes from an ``axi_clk`` register next to its pin.
-     - Sign-off timing of ``s_axi_*`` and ``irq`` in ``func`` (not yet run: needs a routed database)
+     - Sign-off timing of ``s_axi_*`` and ``irq`` in ``func`` on the routed run ``base``: worst output setup slack +619 ps (``s_axi_wready``, SS) and +716 ps on ``irq``, worst output hold +43 ps (``s_axi_rdata[7]``, FF)
    * - R8
      - Two state SRAMs stacked on the west edge leave no room for the west chain registers and force about 1,100 nets across the SRAMs on M6; frame pins on a vertical edge were given vertical layers.
      - serious
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Straps over the whole bounding box cross the frame DMA's notch.
      - serious
      - Straps, rows and taps are clipped to the L.
-     - Floorplan check in CI (nothing in the notch); LEF check after routing (not yet run)
+     - Floorplan check in CI (nothing in the notch), ``make check-pins`` on the final database of run ``base`` (no cell, row, strap, via or pin in the notch), and the sign-off routing check (no wire outside the L); the LEF is not yet written, so its check is open
    * - R10
      - Results draining one row a cycle with the skew collide in one drain register.
      - serious

@@ -116,3 +116,23 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - not routed
      -
      - clock_tree.rst (skew 176 ps, dropped)
+   * - base, detailed route and ECO
+     - RTL of 10106d8, scripts of 20ec08c
+     - final database and GDS
+     - +8.7 (flow's extraction)
+     - 0
+     - -2.5
+     - 0
+     - 2 router markers
+     - 53.3% of the core with the SRAMs
+     - route.rst
+   * - base, full sign-off
+     - as above
+     - SIGNOFF FAIL
+     - +16.8
+     - 0
+     - -7.5 (SS), -5.5 (FF)
+     - 0
+     - about 33,850 deck markers
+     - 116,966 cells
+     - signoff.rst

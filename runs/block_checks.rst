@@ -93,3 +93,36 @@ and the registers took the new values. It now drives them 1 ps after the edge. T
 ``+no_reset=1`` run still passed, because the bench released ``rst_n`` only after the first
 clock edge, which gave the synchronizers one reset cycle. It now sets both reset ports
 high before time 0 in that case.
+
+On the final database
+---------------------
+
+``make signoff`` runs the checks on the final database of the ECO variant. On run ``base``
+two of them failed first on faults of their own:
+
+- ``check-utilization`` read 94.7% after routing, because it counted the fill's decap cells
+  with the logic. It now leaves FILLER and DECAP cells out alike and reads 53.3%.
+- ``check-pins`` lost every scan chain at its first hold buffer, since it looked for the
+  next scan input on the flip-flop's own output net. It now follows the chains through
+  buffers, as ``check-scan`` does, and passes its 78 checks.
+
+.. list-table:: Block checks on the final database of run base
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-xprop``, ``check-chain``
+     - pass
+   * - ``check-scan``
+     - passes, 16 chains, 16,111 flip-flops, 39,313 bits
+   * - ``check-utilization``
+     - passes, 53.7% at the floorplan, 53.3% after routing
+   * - ``check-vt``
+     - passes, 1.28% of 116,966 cells SLVT
+   * - ``check-clock``
+     - fails: clk largest 359.7 ps and skew 93.8 ps, mean 296.4 ps
+   * - ``check-pins``
+     - passes, nothing of the engine in the notch
+
+``check-clock`` times the tree with placement parasitics and clock wires estimated on M5,
+so its figures on the final database equal those after the tree.

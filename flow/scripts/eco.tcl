@@ -39,6 +39,7 @@ set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1.0}]
 set from $::env(ECO_VT_FROM)
 set to $::env(ECO_VT_TO)
 set swapped 0
+set ::eco_swaps {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup [worst_slack max]
   set hold [worst_slack min]
@@ -64,6 +65,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
       dict set changes [$inst getName] [list $inst $master]
       $inst swapMaster $faster
+      lappend ::eco_swaps [list [$inst getName] [$faster getName]]
     }
   }
   if {[dict size $changes] == 0} {
@@ -75,6 +77,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       lassign $change inst master
       $inst swapMaster $master
     }
+    set ::eco_swaps [lrange $::eco_swaps 0 end-[dict size $changes]]
     puts "eco: round $round would break hold, taken back"
     break
   }
@@ -85,21 +88,12 @@ report_worst_slack -min
 report_tns
 puts "eco: $swapped cells swapped from $from to $to"
 
-# Rename nets that share a name with an instance
-# The clock tree's leaf pads were named alike, which a Verilog netlist cannot hold.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name "${name}_net"
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    incr renamed
-  }
+# Write the changes for a session of their own
+# Extraction drops the router's small patch shapes from the database in memory, so this
+# session writes no database. eco_apply.tcl makes the same changes on the routed one.
+set changes_file [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl w]
+foreach swap $::eco_swaps {
+  puts $changes_file "swap_master $swap"
 }
-puts "eco: $renamed nets renamed apart from instances"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+close $changes_file
+puts "eco: [llength $::eco_swaps] changes written"
