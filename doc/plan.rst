@@ -328,4 +328,4 @@ The reference model computes every state-out word from the weights, biases, fram
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 10106d8, the last change to ``rtl/``, with the outline of the Floorplan section (241.056 um by 214.650 um less the notch). The first full pass through routing asked for no RTL change: its remaining setup misses lie in the gate lanes' multipliers and are closed by the layout. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is listed here with that reason. Coverage runs in CI from the freeze on.
+The RTL is frozen as of commit 10106d8, the last change to ``rtl/``, with the outline of the Floorplan section (241.056 um by 214.650 um less the notch). The first full pass through routing asked for no RTL change: after the ECO stage, setup is met in both modes at every corner, and the misses left lie in the clock tree, the scan ports and the layout. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is listed here with that reason. Coverage runs in CI from the freeze on.

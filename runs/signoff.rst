@@ -1,0 +1,158 @@
+Sign-off of run base
+====================
+
+The first full sign-off ran on the final database and GDS of run ``base`` (RTL of
+10106d8, flow scripts of 20ec08c, constraints of 5d36a9a) in both modes at SS, TT and FF::
+
+    signoff run signoff/dewberry_gru.toml -j 10 --record
+
+It took 85 minutes on 10 threads and ended in SIGNOFF FAIL, with 20 checks passed and eight failed (gatesim, structure, routing, drc, lvs, slack, clocks, electrical). Its figures are in runs/signoff.csv. The
+checks that passed include lock, size, design, bench, coverage, mutants, crossings,
+equivalence, rtl, placement, macros, grid, power, the static drop, parasitics, corners,
+sdc, constrained and exceptions.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``die_area_um2`` (the bounding box; the L is 47,431 um2)
+     - 51,742.7
+   * - ``cell_area_um2``, ``macro_area_um2``
+     - 16,162.2 and 8,426.9
+   * - Placed cells
+     - 117,275
+   * - Signal wire length
+     - 651,524 um, none above M7
+   * - Power at TT, workload activity
+     - 85.5 mW, of which the SRAMs 47.4 mW and the clock 10.7 mW
+   * - Static IR drop
+     - 0.94% (6.6 mV), limit 3%
+   * - Mean clk arrival at SS, skew
+     - 263.1 ps, 101.0 ps
+   * - Clock-pin slew at TT
+     - 151.2 ps
+
+Timing
+------
+
+.. list-table:: Worst slack, extracted parasitics
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +16.8
+     - -7.5
+   * - func
+     - TT
+     - +162.7
+     - -4.3
+   * - func
+     - FF
+     - +238.0
+     - -5.5
+   * - shift
+     - SS
+     - +344.6
+     - -7.5
+   * - shift
+     - TT
+     - +375.3
+     - -4.3
+   * - shift
+     - FF
+     - +391.9
+     - -5.5
+
+Setup is met everywhere. The one hold miss in each mode and corner is the same path,
+``scan_in[0]`` straight into the scan input of ``u_frame_loader/cells[17]``, because the
+scan inputs have no port buffer (see Electrical). The AXI and ``irq`` outputs (review case
+R7) have at least +619 ps of setup slack (``s_axi_wready`` at SS, ``irq`` +716 ps) and +43
+ps of hold slack (``s_axi_rdata[7]`` at FF).
+
+Misses
+------
+
+.. list-table:: Failed checks of the full run
+   :header-rows: 1
+
+   * - Check
+     - Items failed
+     - Finding
+     - State
+   * - structure
+     - 2
+     - ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant, and address bits 1 and 0 and write data bits 31 to 25 are unread, as the interface specifies
+     - listed under ``[[allow]]`` with their reasons; ``--only structure`` then passes 7 of 7
+   * - gatesim
+     - 22
+     - every run failed at cycle 1 on a state word taken while the core reset was low, where gate-level flip-flops start at random values or ones
+     - the testbench takes no word in the core reset (8c2bcd0); ``--only gatesim`` on the same netlists then passes 22 of 22
+   * - lvs
+     - 1
+     - 16 wires or vias of the database missing from the GDS on M2
+     - see Layout
+   * - drc
+     - 7
+     - V1.M2.EN.2 30,701, M3.S.6 2,554, M2.S.6 580, V1.S.3 12, M4.S.2 2, M2.S.2 1 (in 110 of 550 windows), and the same 16 missing wires
+     - see Layout
+   * - electrical
+     - 5
+     - three clock-gate test enables in ``u_mac_array/g_row[5].g_column[0]`` at 0.3237 ns of slew (limit 0.32 ns), and 17 ports without a port buffer (``scan_in[*]`` among them)
+     - pending
+   * - slack
+     - 6
+     - the hold path above
+     - pending
+   * - routing
+     - 16
+     - 43,066 markers of the router's own checker, most of them corner spacing on M2 to M4
+     - see Layout
+   * - clocks
+     - 5
+     - clk port registers up to 71.0 ps from the mean at SS (limit 44.4 ps, 147 of 16,013 over), and clock-pin slew of 151.2 ps at TT (limit 60 ps, 126 pins)
+     - pending
+
+The clock slew and port skew come from the tree design: a split clock gate drives up to 24
+registers with no buffer below it, which keeps every branch at one depth but leaves the
+gate-lane registers with a slow edge. Both point to fewer registers for each gate, or a
+leaf buffer below the larger gates.
+
+Layout
+------
+
+The ECO stage extracted the routed database and then wrote it. Extraction drops the
+router's small patch shapes from the database in memory, so the final database and GDS
+lost them, and the deck and the router's checker found the V1 enclosure and corner spacing markers. The ECO stage
+now writes the cells to swap in a file, and a second session (``eco_apply.tcl``) applies
+them to the routed database as read. The GDS of that run grew from 186 to 203 MB. The
+deck, the layout-versus-database check and the timing were run again on it with ``--only``;
+their results follow in the next section.
+
+Rerun of the layout checks
+--------------------------
+
+::
+
+    signoff run signoff/dewberry_gru.toml --only structure,drc,lvs,slack -j 6 --out build/signoff/layout_fix
+
+On the final database of the corrected ECO stage:
+
+- structure passes 7 of 7 items, with the listed ports.
+- lvs passes its trace of the GDS against the database (``gds/wires``). Its only failed
+  item was the pending row for the missing wires, which nothing failed under, so the row
+  was removed.
+- slack is unchanged: setup +16.8 ps, hold -7.5 ps at SS on the same scan input.
+- drc had not finished when this record was written, so its row stays pending with the
+  first run's figures, and the router's checker (routing) was not run again.
+
+Not run
+-------
+
+No hold buffer was added after routing, and no full sign-off has run on the final database
+of the corrected ECO stage. The LEF, the Liberty models, the model error and the pair check
+are not yet written.

@@ -19,14 +19,14 @@ The block is **not signed off**. Its first full pass runs from the RTL to a rout
 | Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, 8c2bcd0 |
 | Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes; AXI and irq outputs +619 ps setup, +43 ps hold | full sign-off, `base`, 20ec08c |
 | Starting utilization | 54% | 53.7% on the L, with the hold-buffer allowance; 53.3% after routing | `make check-utilization`, `base`, 6420012 |
-| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 296.4 ps, largest 359.7 ps, skew 93.8 ps (missed); axi_clk: mean 292.0 ps, skew 5.7 ps | `make check-clock`, `base`, 20ec08c |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 296.4 ps, largest 359.7 ps, skew 93.8 ps (missed); axi_clk: mean 292.0 ps, skew 5.7 ps. Sign-off, extracted: clk mean 263.1 ps, skew 101.0 ps | `make check-clock` and full sign-off, `base`, 20ec08c |
 | SLVT share | at most 28% of cells | 1.28% of 116,966 cells after the ECO | `make check-vt`, `base`, 20ec08c |
-| Static IR drop | within 3% per rail | passes at the specification's SRAM powers | full sign-off, `base`, 20ec08c |
+| Static IR drop | within 3% per rail | 0.94% (6.6 mV) at 85.5 mW, with the specification's SRAM powers | full sign-off, `base`, 20ec08c |
 | Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,111 flip-flops, 39,313 bits shifted without error | `make check-scan` on the final netlist, `base`, fa03f5c |
 | Liberty models, pair check | within 5 ps, two instances meet | not yet run | |
 | Cell count | about 48,000 | 121,975 at first synthesis (C = 4); 116,966 after global route | first synthesis, 3d713e2; `base` |
 
-The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2.
+The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2. Sign-off reports the bounding box as `die_area_um2` = 51,742.7.
 
 ## Closed
 
@@ -46,7 +46,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
 | Clock tree | largest insertion 359.7 ps and skew 93.8 ps against 350 ps and 80 ps; sign-off finds 151 ps of clock slew at TT behind the split clock gates (limit 60 ps) and 71 ps of port-register skew (limit 44 ps) |
 | Hold | -7.5 ps on `scan_in[0]`, which has no port buffer; the ECO stage swaps cells and adds no buffer |
-| GDS against the deck | 16 missing wires and about 33,850 markers (mostly V1 enclosure by M2), traced to the ECO stage writing its database after extraction, which drops the router's patches; fixed in the scripts, and the rerun is recorded in runs/signoff.rst |
+| GDS against the deck, router markers | on the first final database: 16 wires missing from the GDS, about 33,850 deck markers (mostly V1 enclosure by M2) and 43,066 router markers, traced to the ECO stage writing its database after extraction, which drops the router's patches. The corrected stage's GDS passes the trace against the database; the deck and the router's checker have not yet run on it in full (runs/signoff.rst) |
 | Port buffers and slew | 17 ports (the scan inputs among them) have no port buffer, and three clock-gate test enables reach 0.324 ns of slew against 0.32 ns |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
 | Hand-off views | LEF, Liberty (SS, TT, FF), SPEF, SDC and the model and pair checks not yet written |
