@@ -147,8 +147,10 @@ On the final database of the corrected ECO stage:
   item was the pending row for the missing wires, which nothing failed under, so the row
   was removed.
 - slack is unchanged: setup +16.8 ps, hold -7.5 ps at SS on the same scan input.
-- drc had not finished when this record was written, so its row stays pending with the
-  first run's figures, and the router's checker (routing) was not run again.
+- drc passes: the deck, on 110 of the die's 550 windows as sign-off samples them, finds no
+  judged marker (1,855 s). Its pending row was removed.
+- The router's checker (routing) was not run again, so its row stays pending with the first
+  run's 43,066 markers.
 
 Not run
 -------

@@ -6,7 +6,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 *Final layout of run `base` (RTL of 10106d8, flow scripts of 20ec08c): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-The block is **not signed off**. Its first full pass runs from the RTL to a routed database and GDS, and the full sign-off run on it ended in SIGNOFF FAIL. Setup is met in both modes at SS, TT and FF. Hold misses by 7.5 ps on one unbuffered scan input, the clock tree misses its skew, slew and port-skew limits, and the GDS fails the kit's deck. Every miss stands in signoff/pending (runs/signoff.rst). The RTL is frozen (specification, RTL freeze).
+The block is **not signed off**. Its first full pass runs from the RTL to a routed database and GDS, and the full sign-off run on it ended in SIGNOFF FAIL. Setup is met in both modes at SS, TT and FF. Hold misses by 7.5 ps on one unbuffered scan input, the clock tree misses its skew, slew and port-skew limits, and the first GDS failed the kit's deck, which the corrected ECO stage's GDS passes. Every miss stands in signoff/pending (runs/signoff.rst). The RTL is frozen (specification, RTL freeze).
 
 ## Targets
 
@@ -46,7 +46,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
 | Clock tree | largest insertion 359.7 ps and skew 93.8 ps against 350 ps and 80 ps; sign-off finds 151 ps of clock slew at TT behind the split clock gates (limit 60 ps) and 71 ps of port-register skew (limit 44 ps) |
 | Hold | -7.5 ps on `scan_in[0]`, which has no port buffer; the ECO stage swaps cells and adds no buffer |
-| GDS against the deck, router markers | on the first final database: 16 wires missing from the GDS, about 33,850 deck markers (mostly V1 enclosure by M2) and 43,066 router markers, traced to the ECO stage writing its database after extraction, which drops the router's patches. The corrected stage's GDS passes the trace against the database; the deck and the router's checker have not yet run on it in full (runs/signoff.rst) |
+| GDS against the deck, router markers | on the first final database: 16 wires missing from the GDS, about 33,850 deck markers (mostly V1 enclosure by M2) and 43,066 router markers, traced to the ECO stage writing its database after extraction, which drops the router's patches. The corrected stage's GDS passes the trace against the database and the deck (110 of 550 windows); the router's checker has not yet run on it (runs/signoff.rst) |
 | Port buffers and slew | 17 ports (the scan inputs among them) have no port buffer, and three clock-gate test enables reach 0.324 ns of slew against 0.32 ns |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
 | Hand-off views | LEF, Liberty (SS, TT, FF), SPEF, SDC and the model and pair checks not yet written |
