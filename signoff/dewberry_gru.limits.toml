@@ -84,3 +84,9 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 25300
+
+# Outline at RTL freeze: the L of 47,431 um2 at 54% starting utilization,
+# counted here as its bounding box of 241.056 um by 214.650 um
+[[goal]]
+figure = "die_area_um2"
+max = 51743
