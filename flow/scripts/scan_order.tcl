@@ -81,6 +81,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   while {1} {
     lassign [next_scan_input $net] scan_input buffers
     if {$scan_input eq ""} {
+      set tail_nets [list $net]
+      foreach buffer $buffers {
+        lappend tail_nets [[$buffer findITerm Y] getNet]
+      }
+      lappend spare_buffers {*}$buffers
       break
     }
     set flop [$scan_input getInst]
@@ -95,7 +100,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     utl::error FLW 41 "scan chain $chain has [llength $flops] flip-flops"
   }
   set out_sink [scan_out_sink "scan_out\[$chain\]"]
-  if {[$out_sink getNet] ne [[[lindex $flops end] findITerm QN] getNet]} {
+  if {[$out_sink getNet] ni $tail_nets} {
     utl::error FLW 42 "scan chain $chain does not end on scan_out\[$chain\]"
   }
 

@@ -132,5 +132,73 @@ foreach {clock first_chain chain_count} {clk 0 14 axi_clk 14 2} {
   }
 }
 
+# Buffer the ports left bare
+# The flow buffers its ports before the chains exist, so the scan inputs, and any port
+# whose net was empty then, reach their pins directly. Each gets a buffer of the same
+# master as the other port buffers, placed at its pin, ahead of resizing and hold repair.
+proc port_buffer_master {block} {
+  set net [[$block findBTerm rst_n] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getMaster]
+    }
+  }
+  utl::error FLW 40 "rst_n has no port buffer to copy"
+}
+
+proc buffered_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    return 1
+  }
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 1 && [$iterm isInputSignal]} {
+      return 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set buffer_master [port_buffer_master $block]
+set core [$block getCoreArea]
+set added 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || $port in {clk axi_clk} || [buffered_port $bterm]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set suffix [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$suffix"]
+  set inner_net [odb::dbNet_create $block "port_net_$suffix"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+  puts "scan: port buffer on $port"
+}
+puts "scan: $added port buffers added"
+
 # Connect supplies of the cells added since the grid
 global_connect
