@@ -254,6 +254,32 @@ Every port budget counts from the mean clock arrival at the port registers. A 31
 
 Timing is signed off at SS with maximum RC, at TT, and at FF with minimum RC, with 5% derates on cells and nets, early and late, and 10% on the SRAMs, which have a typical view only. Figures that rest on SRAM timing are therefore estimates. The clock tree's insertion delay must be at most 350 ps, so that the engines of a row balance, and its skew within 80 ps. SLVT cells may make up at most 28% of the cells, and LVT is unrestricted.
 
+Size
+----
+
+The requirements plan the engine at about 48,000 cells. At C = 4 the synthesized netlist of the frozen RTL has 119,267 cells, and that count, not the plan's, sizes the outline. It divides as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Derivation
+   * - MAC array
+     - 33,829
+     - 32 cells of 1,057 (a Booth multiplier of 337 and a 32-bit accumulate and drain of 720), and 5 shared
+   * - Gate unit
+     - 44,182
+     - four lanes of 10,968 to 11,064 (requantizing, activation and blend multipliers), and 108 shared
+   * - Feeds, frame and state units, sequencer, register file, AXI slave, weight chain
+     - 41,256
+     -
+   * - Whole engine
+     - 119,267
+     - of which 16,375 flip-flops and 269 clock gates
+
+The MAC array and the gate lanes scale with C and the rest does not. C = 3 would come to roughly 105,000 cells, but its step at H = X = 128 takes 33,024 cycles, above the limit of 25,300, so C stays at 4. The engine is not padded or cut to the planned count.
+
 Floorplan
 ---------
 
@@ -309,11 +335,13 @@ Signals route on M1 to M7. The power grid has rails on M1 and M2, straps on M5 a
 Clock tree
 ----------
 
-Each clock enters at its pin on the north edge and drives an SLVT BUFx24 root buffer next to the pin, so the port's own driver sees one short wire. The tree below each root buffer is built of SLVT BUFx12 only. About 11,500 of the 16,020 ``clk`` sinks sit behind clock gates, so the gates decide the tree's shape. Every gate with more than 24 registers is split before the tree is built into copies that share its clock, enable and test enable, each placed at the middle of a compact group of at most 24 registers, found by halving the group along its longer side. The copies are SLVT ICGx4 cells and drive their registers directly, so a gated branch ends in a gate where a free-running branch ends in a leaf buffer, and both have the same depth.
+Each clock enters at its pin on the north edge and drives an SLVT BUFx24 root buffer next to the pin, so the port's own driver sees one short wire. Every register and SRAM clock pin sits exactly one leaf stage below the tree. About 11,500 of the 16,020 ``clk`` sinks sit behind clock gates. Each gate is split before the tree is built into copies that share its clock, enable and test enable, each placed at the middle of a compact group of registers. The free-running registers get SLVT BUFx12 leaf buffers in the same way, and each SRAM gets a BUFx12 leaf buffer at its clock pin. A group holds at most 16 clock pins within 25 um (width plus height), found by halving the group along its longer side, and the gate copies are SLVT ICGx8DC cells, whose delay matches the leaf buffer's at that load. The clock-pin slew then stays under 20 ps at TT, against the limit of 60 ps.
 
-The SRAM clock pins are left out of the tree while it is built, because the builder would put them on a tree of their own. Each SRAM then gets its own buffer next to its pin, fed from the net above the leaf of its nearest register. After the tree, each leaf is judged by the mean arrival at its sinks: a leaf more than 25 ps early gets delay buffers at its input, and a leaf buffer more than 35 ps late is fed one level higher. The ``axi_clk`` tree is short, so buffers are added ahead of its root buffer until its mean lies within 10 ps of the ``clk`` mean, which keeps the register-file crossings on one edge.
+The tree above the leaves is built of SLVT BUFx12 only, with buffers at most 120 um apart and at most eight loads on each of its buffers. After the tree, each leaf is judged by the mean arrival at its registers, and a leaf more than 20 ps early gets delay buffers at its input, in passes until none is left. The ``axi_clk`` tree is short, so buffers are added ahead of its root buffer until its mean lies within 10 ps of the ``clk`` mean, which keeps the register-file crossings on one edge.
 
-The scan chains are stitched by location before the tree exists. After it, each chain keeps its flip-flops, but the flip-flops on one leaf are made consecutive, so most shift paths start and end on one leaf and need no hold buffer.
+The scan enable and the test mode each have a buffered tree of their own, built ahead of resizing: LVT BUFx4f leaf buffers for groups of at most 32 pins within 30 um, and BUFx8 buffers above them, at most 12 to a net. The clock-gate copies made for the clock tree hang their test enables on leaf buffers of their own, fed from the nearest leaf of that tree.
+
+The scan chains are stitched by location before the tree exists. After it, each chain keeps its flip-flops, but the flip-flops on one leaf are made consecutive, so most shift paths start and end on one leaf and need no hold buffer. Every input and output port except the two clocks has a buffer next to its pin. The flow buffers its ports before the chains exist, so the stitching step buffers the scan ports itself, and each chain reaches its ``scan_in`` and ``scan_out`` pins through a port buffer.
 
 Throughput
 ----------

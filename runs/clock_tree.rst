@@ -1,8 +1,8 @@
 Clock tree
 ==========
 
-The tree that the flow builds today is the designed tree of run ``base`` (second part).
-The first part records the stock-based tree ``cts1`` that it replaced.
+The tree that the flow builds today is the leaf-level tree of run ``leaf`` (third part).
+The first two parts record the trees ``cts1`` and ``base`` that it replaced.
 
 First tree, cts1
 ----------------
@@ -308,3 +308,138 @@ branches carry more wire, so a hop from a gated flip-flop to a free one sees up 
 of skew that SS does not show. Such hops are the worst hold paths left after the tree
 (-23.2 ps at ``u_state_store/u_state1/read_data[8]`` SI). The global route's repair
 closed them to +10.0 ps.
+
+Leaf-level tree, run leaf
+-------------------------
+
+Run ``base`` missed three of the clock limits. The sign-off run found 151.2 ps of
+clock-pin slew at TT (limit 60 ps) on 126 gate-lane registers, port registers up to 71.0
+ps from the mean (limit 44.4 ps), and ``make check-clock`` found a largest insertion of
+359.7 ps (limit 350 ps) and 93.8 ps of skew (limit 80 ps). A split gate-lane gate drove
+12 or 13 registers, but they were scattered over the SRAM band, and the ICGx4 drove up to
+90 fF of wire. Free-running registers sat on the builder's leaf buffers while gated ones
+sat one stage deeper, behind their gate.
+
+The leaf level was rebuilt (``flow/scripts/pre_cts.tcl``), so that every register and SRAM
+clock pin sits exactly one leaf stage below the tree:
+
+- each clock gate is split into ICGx8DC copies, each driving at most 16 registers within
+  25 um (width plus height);
+- the free-running registers get BUFx12 leaf buffers grouped the same way;
+- each SRAM gets a BUFx12 leaf buffer at its clock pin.
+
+The builder then sees 1,619 leaf inputs instead of 16,020 clock pins. The trials below
+built the tree on the detailed placement of run ``leaf`` and timed it at SS with placement
+parasitics, without repair (a script of about three minutes on four threads). The figures
+are the late arrival at the 16,021 ``clk`` register pins.
+
+.. list-table:: Tree trials on the leaf level (clk at SS, no repair)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - 1
+     - leaf level, tree settings of run ``base``, leaf pass as in ``base``
+     - 266.6
+     - 329.0
+     - 421.2
+   * - 2
+     - fanout limit of 8 on the tree's buffers
+     - 270.9
+     - 301.3
+     - 341.4
+   * - 3
+     - fanout limit of 6
+     - 274.6
+     - 298.6
+     - 357.8
+   * - 4
+     - limit of 8, buffers 40 um apart
+     - 306.7
+     - 329.2
+     - 366.6
+   * - 6
+     - limit of 8, buffers 90 um apart
+     - 251.3
+     - 291.2
+     - 327.1
+   * - 7
+     - as 6, leaf pass pads in passes and feeds no leaf higher up
+     - 264.8
+     - 291.5
+     - 327.1
+   * - 8
+     - as 7, buffers 120 um apart
+     - 258.5
+     - 294.7
+     - 321.4
+
+In trial 1 the builder's H-tree stopped at 16 branches, each of whose last buffers drove
+15 to 24 cluster buffers spread over a 60 by 55 um region. One such stage took 116 ps::
+
+    clkbuf_4_13__f_clk_root/A                  183.1  (189.9, 150.8)  fanout 2
+    clkbuf_leaf_80_clk_root/A                  299.1  (132.6, 181.8)  fanout 24
+    u_gate_unit/g_lane[3].u_lane/g_word[5].u_row_gate/u_icg/CLK  392.6
+
+The builder takes that fanout, and the size of its sink clusters, from the design's fanout
+limit, so ``pre_cts.tcl`` sets a limit of eight for the tree alone and ``post_cts.tcl``
+lifts it again. The leaf pass of run ``base`` fed late leaf buffers from the net above
+them, which loaded that net and made the other leaves on it later (trials 1 to 3). It now
+only pads early leaves, in passes until none is more than 20 ps early, and counts the late
+ones. Longer spans between the tree's buffers cut the insertion delay (trials 4, 6 and 8).
+The flow takes trial 8 with an early margin of 20 ps.
+
+Result
+^^^^^^
+
+Run ``leaf`` built the tree with timing repair (``make cts``, 5.6 minutes on 8 threads).
+``make check-clock`` on its database::
+
+    Clock clk: 16021 sinks
+      latency mean 295.3 ps, min 273.8 ps (u_gate_unit/g_lane[3].u_lane/stage_valid[15]$_SDFF_PP0_/CLK), max 321.4 ps (u_mac_array/g_row[6].g_column[1].u_cell/valid_out$_SDFF_PP0_/CLK)
+      latency percentiles (ps): 1% 276.5, 5% 279.3, 50% 295.2, 95% 310.0, 99% 313.7
+      ok    clk mean insertion delay 295.3 ps, limit 350.0 ps
+      ok    clk largest insertion delay 321.4 ps, limit 350.0 ps
+      ok    clk skew 47.6 ps, limit 80.0 ps
+    Clock axi_clk: 98 sinks
+      ok    axi_clk skew 4.8 ps, limit 80.0 ps
+      ok    axi_clk mean less clk mean 1.4 ps, limit 80.0 ps
+    check_clock: 9 checks, 0 failed
+
+.. list-table:: Clock tree before and after, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Run ``base``
+     - Run ``leaf``
+   * - clk mean insertion at SS (ps)
+     - 296.4
+     - 295.3
+   * - clk largest insertion at SS (ps)
+     - 359.7
+     - 321.4
+   * - clk skew at SS (ps)
+     - 93.8
+     - 47.6
+   * - axi_clk mean less clk mean (ps)
+     - -4.4
+     - 1.4
+   * - largest clock-pin slew at TT (ps)
+     - 151.2 (sign-off, extracted)
+     - 19.0
+   * - SRAM clock pins at SS (ps)
+     - not recorded
+     - 279.0 to 321.3
+   * - clock gates and leaf buffers
+     - 269 gates split into about 1,030
+     - 766 gate copies, 584 leaf buffers, 8 SRAM buffers, 275 pads
+   * - hold buffers after the tree
+     - 105
+     - 1,940
+
+The clock-pin slew at TT is from a timing of the same database with the TT libraries
+(largest 19.0 ps, at ``u_row_feed/hold_word[95]``). The extracted figures of the sign-off
+run, and the port-register skew, are in the run's sign-off record.

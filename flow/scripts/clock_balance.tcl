@@ -21,10 +21,9 @@ set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 
 # Even out the clk leaves
-# The builder's branches differ in depth by up to a buffer, and a few SRAM pins lie far
-# from any register. Each leaf driver (a clock buffer, a clock gate or an SRAM's own
-# buffer) is judged by the mean arrival at its sinks. An early leaf gets delay buffers
-# at its input, and a late leaf buffer is fed one level higher up the tree.
+# The builder's branches differ in depth by up to a buffer. Each leaf driver (a leaf
+# buffer or a clock gate) is judged by the mean arrival at its registers, and an early
+# leaf gets delay buffers at its input.
 proc clock_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
@@ -57,21 +56,26 @@ set early_margin $::env(CLOCK_EARLY_MARGIN)
 set late_margin $::env(CLOCK_LATE_MARGIN)
 set pad_step 18.0
 set padded 0
-set lifted 0
 set mean [mean_arrival clk]
-foreach leaf [leaf_arrivals] {
-  lassign $leaf name arrival
-  set driver [$block findInst $name]
-  set input [clock_input $driver]
-  if {$input eq ""} {
-    continue
-  }
-  if {$arrival < $mean - $early_margin} {
+
+# Pad the early leaves, in passes
+# A pad's delay depends on where the leaf sits, so each pass times the tree again and
+# pads only the leaves that are still early.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set added 0
+  foreach leaf [leaf_arrivals] {
+    lassign $leaf name arrival
+    set driver [$block findInst $name]
+    set input [clock_input $driver]
+    if {$input eq "" || $arrival >= $mean - $early_margin} {
+      continue
+    }
     set count [expr {int(ceil(($mean - $early_margin - $arrival) / $pad_step))}]
     for {set index 0} {$index < $count} {incr index} {
       set input_net [$input getNet]
-      set buffer [odb::dbInst_create $block $delay_master "${name}_clock_pad$index"]
-      set net [odb::dbNet_create $block "${name}_clock_pad$index"]
+      set pad_name "${name}_clock_pad$padded"
+      set buffer [odb::dbInst_create $block $delay_master $pad_name]
+      set net [odb::dbNet_create $block "${pad_name}_net"]
       $net setSigType CLOCK
       $input disconnect
       $input connect $net
@@ -81,19 +85,27 @@ foreach leaf [leaf_arrivals] {
       $buffer setPlacementStatus PLACED
       set input [$buffer findITerm A]
       incr padded
-    }
-  } elseif {$arrival > $mean + $late_margin && [string match BUF* [[$driver getMaster] getName]]} {
-    set parent [[[$input getNet] getFirstOutput] getInst]
-    set parent_input [clock_input $parent]
-    if {$parent_input ne "" && [string match BUF* [[$parent getMaster] getName]] && ![string match *root_buffer [$parent getName]]} {
-      $input disconnect
-      $input connect [$parent_input getNet]
-      incr lifted
+      incr added
     }
   }
+  estimate_parasitics -placement
+  puts "clock_balance: pass $pass, $added delay buffers"
+  if {$added == 0} {
+    break
+  }
 }
-estimate_parasitics -placement
-puts [format "clock_balance: clk mean %.1f ps, %d delay buffers on early leaves, %d late leaves fed one level up" $mean $padded $lifted]
+
+# Report the late leaves
+# Feeding a late leaf from higher up loads the net above and makes its neighbours late,
+# so late leaves are only counted here. The tree's settings keep them few.
+set late 0
+foreach leaf [leaf_arrivals] {
+  if {[lindex $leaf 1] > $mean + $late_margin} {
+    incr late
+  }
+}
+puts [format "clock_balance: clk mean %.1f ps, %d delay buffers on early leaves, %d leaves more than %.0f ps late" \
+  $mean $padded $late $late_margin]
 set root [$block findInst axi_clk_root_buffer]
 for {set added 0} {$added < 16} {incr added} {
   set offset [expr {[mean_arrival clk] - [mean_arrival axi_clk]}]

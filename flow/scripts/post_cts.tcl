@@ -1,5 +1,9 @@
 # After the clock tree
 
+# Lift the tree's fanout limit
+# OpenSTA cannot unset a limit, so a value far above any net's fanout stands in for none.
+set_max_fanout 100000 [current_design]
+
 source $::env(FLOW_DIR)/scripts/clock_sinks.tcl
 
 # Read the constraints again with the tree built

@@ -5,22 +5,8 @@
 # builder insert too many levels.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock
-# The builder puts macros on a tree of their own that lands well before the registers.
-# post_cts.tcl hangs each pin on the nearest leaf of the register tree instead.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL" || [$block findBTerm clk] ni [$net getBTerms]} {
-    utl::error FLW 30 "[$inst getName]/clk is not on the clk port's net"
-  }
-  $pin disconnect
-  puts "pre_cts: disconnected [$inst getName]/clk"
-}
+set dbu [$block getDbUnitsPerMicron]
 
 # Drive each clock from a buffer at its pin
 # The port's own driver would otherwise carry the wire to the middle of the sinks. The
@@ -49,31 +35,71 @@ foreach port {clk axi_clk} {
   puts [format "pre_cts: %s drives %s_root_buffer at (%.2f, %.2f)" $port $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Split the large clock gates
-# A gate with hundreds of registers (each gate lane has one of 803) needs a deep tree
-# of its own below it, and the builder then delays every other branch to match. Each
-# such gate is cloned, with the same clock, enable and test enable, so that no copy
-# drives more than CLOCK_GATE_FANOUT registers. The registers are cut in halves along
-# the longer side of their box until each part is small enough, so that every part is
-# compact. The copies are placed at the middle of their registers and legalized with
-# the tree's buffers.
-proc bisect {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Cut a group of sinks in halves along its longer side until it is small and compact
+# Every register clock pin hangs below exactly one leaf driver (a clock gate or a leaf
+# buffer), so the fanout and span of each group set the slew at the registers.
+proc leaf_groups {sinks fanout span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $fanout && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sinks [lsort -integer -index $index $sinks]
   set half [expr {[llength $sinks] / 2}]
-  return [concat [bisect [lrange $sinks 0 [expr {$half - 1}]] $limit] [bisect [lrange $sinks $half end] $limit]]
+  return [concat [leaf_groups [lrange $sinks 0 [expr {$half - 1}]] $fanout $span] \
+    [leaf_groups [lrange $sinks $half end] $fanout $span]]
 }
 
-# Use the faster clock gate
-# Each gate drives its registers without a buffer below it, so it gets the drive of a
-# leaf buffer.
+proc input_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+
+proc group_middle {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+set fanout $::env(CLOCK_LEAF_FANOUT)
+set span [expr {int($::env(CLOCK_LEAF_SPAN) * $dbu)}]
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+
+# Give each SRAM clock pin a leaf buffer of its own
+# The builder would put the SRAMs on a macro tree that lands well before the registers.
+# With a buffer at the pin, each SRAM sits one leaf stage below the tree like a register.
+set clk_root [$block findNet clk_root]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $leaf_master "[$inst getName]_clock_buffer"]
+  set net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $net setSigType CLOCK
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm A] connect $clk_root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Swap the clock gates to the leaf drive
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]]} {
@@ -81,55 +107,129 @@ foreach gate [$block getInsts] {
   }
 }
 
-set limit $::env(CLOCK_GATE_FANOUT)
-set dbu [$block getDbUnitsPerMicron]
+# Split each clock gate into compact copies
+# A gate lane's gate has 803 registers spread over the SRAM band. Each copy has the same
+# clock, enable and test enable, drives one compact group and stands at its middle.
+set copies {}
 foreach gate [$block getInsts] {
-  set master [$gate getMaster]
-  if {![string match ICG* [$master getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
   set output_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  set count [llength $sinks]
-  if {$count <= $limit} {
+  set sinks [input_sinks $output_net]
+  if {[llength $sinks] == 0} {
     continue
   }
-
-  set groups [bisect $sinks $limit]
+  set groups [leaf_groups $sinks $fanout $span]
   set part 0
   foreach group $groups {
     if {$part == 0} {
       set copy $gate
-      set net $output_net
     } else {
-      set copy [odb::dbInst_create $block $master "[$gate getName]_split$part"]
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split$part"]
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       set net [odb::dbNet_create $block "[$output_net getName]_split$part"]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign $sink iterm x y
-      if {$part > 0} {
-        $iterm disconnect
-        $iterm connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
       }
-      incr sum_x $x
-      incr sum_y $y
+      lappend copies $copy
     }
-    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setLocation {*}[group_middle $group]
     $copy setPlacementStatus PLACED
     incr part
   }
-  puts "pre_cts: split [$gate getName] with $count registers into $part gates"
+  if {$part > 1} {
+    puts "pre_cts: split [$gate getName] with [llength $sinks] registers into $part gates"
+  }
 }
+
+# Drive the free-running registers from leaf buffers
+# Every register then sits one leaf stage below the tree, as behind a clock gate, and the
+# builder balances the leaf inputs alone.
+foreach port {clk axi_clk} {
+  set root_net [$block findNet "${port}_root"]
+  set sinks {}
+  foreach sink [input_sinks $root_net] {
+    set inst [[lindex $sink 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend sinks $sink
+    }
+  }
+  set index 0
+  foreach group [leaf_groups $sinks $fanout $span] {
+    set buffer [odb::dbInst_create $block $leaf_master "${port}_leaf_$index"]
+    set net [odb::dbNet_create $block "${port}_leaf_net_$index"]
+    $net setSigType CLOCK
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[group_middle $group]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "pre_cts: $port drives [llength $sinks] free-running registers through $index leaf buffers"
+}
+
+# Hang the copies' test enables on their own leaves
+# The copies took the test enable net of their original gate, which the test enable tree
+# sized for one pin. They are grouped like the tree's leaves, and each group's buffer is
+# fed from the net above the nearest leaf of the tree.
+set tree_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match *_tree_leaf_* [$inst getName]]} {
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    lappend tree_leaves [list [[$inst findITerm A] getNet] $x $y]
+  }
+}
+set enables {}
+foreach copy $copies {
+  lassign [[$copy findITerm SE] getAvgXY] found x y
+  lappend enables [list [$copy findITerm SE] $x $y]
+}
+set test_master [[ord::get_db] findMaster $::env(TEST_TREE_LEAF_BUFFER)]
+set test_span [expr {int($::env(TEST_TREE_SPAN) * $dbu)}]
+set index 0
+if {[llength $enables] && [llength $tree_leaves] == 0} {
+  utl::error FLW 36 "no test enable tree to hang the clock gate copies on"
+}
+if {[llength $enables]} {
+  foreach group [leaf_groups $enables $::env(TEST_TREE_LEAF_FANOUT) $test_span] {
+    lassign [group_middle $group] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $tree_leaves {
+      set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [lindex $leaf 0]
+        set best_distance $distance
+      }
+    }
+    set buffer [odb::dbInst_create $block $test_master "gate_enable_leaf_$index"]
+    set net [odb::dbNet_create $block "gate_enable_leaf_net_$index"]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "pre_cts: [llength $copies] clock gate copies, test enables on $index leaf buffers"
+
+# Limit the fanout of the tree's own buffers
+# The builder takes the leaf fanout of its H-tree and of its sink clusters from the
+# design's fanout limit. Its default of 15 to 24 cluster buffers under one branch buffer
+# made those branches over 100 ps slow. post_cts.tcl lifts the limit again.
+set_max_fanout $::env(CLOCK_TREE_FANOUT) [current_design]

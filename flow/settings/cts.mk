@@ -1,27 +1,31 @@
 # Clock tree settings
 
 # The tree is built of SLVT BUFx12 alone and estimated on M5. Before it is built, each
-# clock gets a root buffer at its pin, the SRAM clock pins leave the clock, and every
-# clock gate with more than CLOCK_GATE_FANOUT registers is split into compact copies
-# that drive their registers directly (pre_cts.tcl). Afterwards the SRAMs get their
-# own buffers, the chains are ordered by leaf, early leaves are padded, late ones are
-# fed higher up, and axi_clk is delayed onto the clk mean (post_cts.tcl).
+# clock gets a root buffer at its pin, and every register and SRAM clock pin is put one
+# leaf stage below the tree: clock gates are split into copies and free-running
+# registers get leaf buffers, each driving a group of at most CLOCK_LEAF_FANOUT pins
+# within CLOCK_LEAF_SPAN um (width plus height), and each SRAM gets a leaf buffer at its
+# pin (pre_cts.tcl). The builder then balances the leaf inputs. Afterwards the chains
+# are ordered by leaf, early leaves are padded, late ones are fed higher up, and
+# axi_clk is delayed onto the clk mean (post_cts.tcl).
 export PRE_CTS_TCL          = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CLOCK_ROOT_BUFFER    = BUFx24_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER   = BUFx4f_ASAP7_75t_SL
-export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
-export CLOCK_GATE_FANOUT    = 24
-export CLOCK_EARLY_MARGIN   = 25
+export CLOCK_GATE_CELL      = ICGx8DC_ASAP7_75t_SL
+export CLOCK_LEAF_BUFFER    = BUFx12_ASAP7_75t_SL
+export CLOCK_LEAF_FANOUT    = 16
+export CLOCK_LEAF_SPAN      = 25
+export CLOCK_EARLY_MARGIN   = 20
 export CLOCK_LATE_MARGIN    = 35
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_SL
-export CTS_BUF_DISTANCE     = 60
+export CTS_BUF_DISTANCE     = 120
+export CLOCK_TREE_FANOUT    = 8
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 20
 
 # CTS_ARGS takes the place of the settings above in the flow, so it repeats them. Only
-# the nets below the root buffers get a tree, so the split clock gates drive their
-# registers without buffers and every branch has the same depth. Clock gates are
-# clustered eight at a time within 30 um.
+# the nets below the root buffers get a tree. The builder counts the leaf drivers' inputs
+# as macro sinks and clusters them eight at a time within 30 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -clk_nets {clk_root axi_clk_root} \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
