@@ -41,8 +41,9 @@ SYNTH_SETTINGS  := flow/config.mk flow/settings/synth.mk
 FLOOR_SETTINGS  := flow/settings/floorplan.mk $(wildcard flow/scripts/outline.tcl flow/scripts/scan_replace.tcl \
 	flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl)
 PLACE_SETTINGS  := flow/settings/place.mk flow/scripts/scan_stitch.tcl
+RESIZE_SETTINGS := flow/scripts/test_enable_tree.tcl
 
-.PHONY: synth floorplan place detailed-place ci-flow ci-checks check-floorplan timing-report early clean-flow
+.PHONY: synth floorplan place detailed-place ci-flow ci-checks ci-checks-func ci-checks-shift check-floorplan timing-report early clean-flow
 
 # Stage stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change,
@@ -51,6 +52,7 @@ STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 STAGE_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SETTINGS)
 STAGE_INPUTS_floorplan = $(CONSTRAINTS) $(FLOOR_SETTINGS)
 STAGE_INPUTS_place     = $(PLACE_SETTINGS)
+STAGE_INPUTS_resize    = $(RESIZE_SETTINGS)
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
@@ -86,16 +88,17 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
 	cp $(RESULTS)/3_3_place_gp.odb $(HANDOFF)/placed.odb
 
 # Resizing and detailed placement
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/resize.md5
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Flow checks on the placed database, which they never rebuild
 # The constraints are read in each mode. In shift, OpenSTA passes no edge through a clock
 # gate whose test enable is held high, so only func is held to endpoint coverage here.
-ci-checks:
+ci-checks: ci-checks-func ci-checks-shift
+
+ci-checks-func ci-checks-shift: ci-checks-%:
 	@test -f $(RESULTS)/3_3_place_gp.odb || { echo "no placed database: run make place"; exit 1; }
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func SIGNOFF_MODE=func
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift SIGNOFF_MODE=shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$* SIGNOFF_MODE=$*
 
 # CHECK_STAGE=detailed judges the legal placement of make detailed-place instead.
 CHECK_STAGE ?= global
@@ -114,8 +117,7 @@ timing-report:
 	  REPORT_DB=$(RESULTS)/3_3_place_gp.odb
 
 ci-flow: place
-	$(MAKE) --no-print-directory ci-checks
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory ci-checks check-floorplan
 
 early:
 	@test -f $(RESULTS)/3_3_place_gp.odb || { echo "no placed database: run make place"; exit 1; }
@@ -126,7 +128,8 @@ clean-flow:
 	  $(WORK_HOME)/reports/asap7/dewberry_gru/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/dewberry_gru/$(FLOW_VARIANT)
 
 # Continuous integration
-# The function checks and the layout run side by side; each fails the target on its own.
+# The function checks and the layout run side by side, and so do the checks on the placed
+# database, which only read it. Each fails the target on its own.
 .PHONY: ci ci-function ci-units ci-layout model-check
 
 model-check:
@@ -140,15 +143,17 @@ ci-units:
 ci-function: model-check ci-units
 	signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage
 
-ci-layout: ci-flow
-	signoff run signoff/dewberry_gru.toml --early $(HANDOFF)/placed.odb
+ci-layout: place
+	$(MAKE) --no-print-directory ci-checks check-floorplan early
 
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function ci-layout
 
 # Clock tree, routing, ECO and the final database
 # Each stage restarts when its own inputs change. The ECO stage reads the routed database
-# of the variant and writes the variant ECO_VARIANT, from which the GDS is made.
+# of the variant and writes the variant ECO_VARIANT, from which the GDS is made. Its apply
+# session routes the hold cells with the router's thread count, and runs again while it
+# leaves 5_5_eco_retry behind (DRT-1231, up to ECO_ROUTE_ATTEMPTS).
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_VARIANT)
 STAGE_INPUTS_cts    = $(CONSTRAINTS) flow/settings/cts.mk $(wildcard flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
@@ -183,7 +188,8 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	attempt=1; until $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_apply_$$attempt; do test -f $(ECO_RESULTS)/5_5_eco_retry || exit 1; attempt=$$((attempt + 1)); done
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.md5
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc

@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_in.odb 5_route_in.sdc
 
+# Count the routing markers that the ECO must not add to
+# The check runs here, ahead of extraction, which drops the router's patch shapes. In the
+# apply session the checker's copy of the database would miss the new cells' names.
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(DEWBERRY_SDC)
@@ -88,12 +93,160 @@ report_worst_slack -min
 report_tns
 puts "eco: $swapped cells swapped from $from to $to"
 
+# Put delay cells in front of failing hold endpoints
+# Each endpoint below the hold margin gets the smallest cell of ECO_HOLD_CELLS that brings
+# it to the margin, or the largest that keeps its setup margin, and later rounds chain
+# another cell where one was not enough. An endpoint already short of setup is left alone.
+# The cells get their final names here, since the resizer numbers the names it is given.
+set hold_cells {}
+foreach name $::env(ECO_HOLD_CELLS) {
+  if {[$db findMaster $name] eq "NULL"} {
+    utl::error FLW 51 "eco: no hold cell $name in the libraries"
+  }
+  lappend hold_cells $name
+}
+unset_dont_use [get_lib_cells $hold_cells]
+
+proc load_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+proc load_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return [list {} [get_full_name $pin]]
+  }
+  return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
+proc insert_hold_cell {pin master name location} {
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $pin \
+    -buffer_name $name -net_name ${name}_net -location $location]]
+  $inst rename $name
+  [[$inst getFirstOutput] getNet] rename ${name}_net
+  return $inst
+}
+
+# Take back a cell that the endpoint cannot afford
+# Moving the load back leaves its net without the extracted wire, so later timing of
+# that net sees pin loads alone.
+proc remove_hold_cell {inst} {
+  set input [[$inst getFirstInput] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  set ports [$output getBTerms]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  foreach bterm $ports {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+set inserted 0
+set skipped [dict create]
+set ::eco_holds {}
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set hold [worst_slack min]
+  puts [format "eco: hold round %d, setup %.1f ps, hold %.1f ps, %d cells inserted" \
+    $round [worst_slack max] $hold $inserted]
+  if {$hold >= $hold_margin} {
+    break
+  }
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    dict set endpoints [get_full_name $pin] $pin
+  }
+  set round_inserted 0
+  foreach pin_name [lsort [dict keys $endpoints]] {
+    set pin [dict get $endpoints $pin_name]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $hold_margin} {
+      continue
+    }
+    if {$setup < $setup_margin} {
+      dict set skipped $pin_name $setup
+      continue
+    }
+    set worst_setup [expr {min([worst_slack max], $setup_margin)}]
+    set index 1
+    while {[$block findInst eco_hold_$index] ne "NULL"} {
+      incr index
+    }
+    set name eco_hold_$index
+    set location [load_location $pin]
+    set inst NULL
+    set chosen {}
+    foreach master $hold_cells {
+      if {$inst eq "NULL"} {
+        set inst [insert_hold_cell $pin $master $name $location]
+      } else {
+        $inst swapMaster [$db findMaster $master]
+      }
+      if {[get_property $pin slack_max] < $setup_margin || [worst_slack max] < $worst_setup} {
+        if {$chosen eq {}} {
+          remove_hold_cell $inst
+        } else {
+          $inst swapMaster [$db findMaster $chosen]
+        }
+        break
+      }
+      set chosen $master
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        break
+      }
+    }
+    if {$chosen eq {}} {
+      dict set skipped $pin_name $setup
+      continue
+    }
+    lappend ::eco_holds [list {*}[load_name $pin] $chosen $name {*}$location]
+    puts [format "eco: %s before %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $chosen \
+      $pin_name $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
+    incr round_inserted
+  }
+  incr inserted $round_inserted
+  if {$round_inserted == 0} {
+    puts "eco: no endpoint left that a hold cell can mend"
+    break
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "eco: $inserted hold cells inserted"
+dict for {pin_name setup} $skipped {
+  puts [format "eco: no setup room for a hold cell at %s, setup %.1f ps" $pin_name $setup]
+}
+
 # Write the changes for a session of their own
 # Extraction drops the router's small patch shapes from the database in memory, so this
 # session writes no database. eco_apply.tcl makes the same changes on the routed one.
+# The list of nets that lost pin access belongs to the changes of the last session.
+file delete $::env(RESULTS_DIR)/5_5_eco_access_nets.txt
 set changes_file [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl w]
 foreach swap $::eco_swaps {
   puts $changes_file "swap_master $swap"
 }
+foreach hold $::eco_holds {
+  puts $changes_file [list hold_cell {*}$hold]
+}
 close $changes_file
-puts "eco: [llength $::eco_swaps] changes written"
+puts "eco: [llength $::eco_swaps] swaps and [llength $::eco_holds] hold cells written"

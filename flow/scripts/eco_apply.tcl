@@ -13,7 +13,201 @@ proc swap_master {name master} {
   }
   $inst swapMaster $new_master
 }
+
+# Collect the hold cells, which go in once the router is ready
+set ::hold_cells {}
+proc hold_cell {inst_name term_name master name x y} {
+  lappend ::hold_cells [list $inst_name $term_name $master $name $x $y]
+}
 source $::env(RESULTS_DIR)/5_4_eco_changes.tcl
+puts "eco: [llength $::hold_cells] hold cells to insert"
+
+# Count the markers in a report of the router's checker
+proc count_markers {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# Read the nets that earlier attempts found without pin access
+set access_file $::env(RESULTS_DIR)/5_5_eco_access_nets.txt
+set access_nets {}
+set attempt 1
+file delete $::env(RESULTS_DIR)/5_5_eco_retry
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach line [split [read $file] \n] {
+    if {[string match "attempt *" $line]} {
+      incr attempt
+    } elseif {$line ne {}} {
+      lappend access_nets $line
+    }
+  }
+  close $file
+  puts "eco: attempt $attempt, [llength $access_nets] nets without pin access in earlier attempts"
+}
+
+if {[llength $::hold_cells] > 0} {
+  remove_fillers
+  global_route -start_incremental
+
+  # Insert the hold cells under the names that the ECO session gave them
+  unset_dont_use [get_lib_cells [lsort -unique [lmap hold $::hold_cells {lindex $hold 2}]]]
+  set new_cells {}
+  foreach hold $::hold_cells {
+    lassign $hold inst_name term_name master name x y
+    if {$inst_name eq {}} {
+      set load [get_ports -quiet $term_name]
+      set db_load [$block findBTerm $term_name]
+    } else {
+      set load [get_pins -quiet $inst_name/$term_name]
+      set db_load NULL
+      set load_inst [$block findInst $inst_name]
+      if {$load_inst ne "NULL"} {
+        set db_load [$load_inst findITerm $term_name]
+      }
+    }
+    if {[llength $load] != 1 || $db_load eq "NULL" || ($inst_name ne {} && [sta::sta_to_db_pin $load] ne $db_load)} {
+      utl::error FLW 52 "eco: no load pin $inst_name/$term_name for $name"
+    }
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $load \
+      -buffer_name $name -net_name ${name}_net -location [list $x $y]]]
+    $inst rename $name
+    [[$inst getFirstOutput] getNet] rename ${name}_net
+    dict set new_cells $name $inst
+  }
+
+  # Place the new cells around the locked old ones
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0.0
+  foreach hold $::hold_cells {
+    lassign $hold inst_name term_name master name x y
+    lassign [[dict get $new_cells $name] getLocation] cell_x cell_y
+    set moved [expr {max($moved, abs($cell_x / double($dbu) - $x) + abs($cell_y / double($dbu) - $y))}]
+  }
+  puts [format "eco: hold cells placed at most %.2f um from their loads" $moved]
+
+  # Remove the wires of every net that a hold cell touches
+  set touched {}
+  dict for {name inst} $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $access_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 59 "eco: no net $name from an earlier attempt"
+    }
+    dict set touched $name $net
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  puts "eco: [dict size $touched] nets routed again"
+
+  # Route in detail with the flow's own settings
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
+
+  # Stop for another attempt after DRT-1231
+  # The router can stop on a pin without an access point, on a net that no hold cell
+  # touched, when a new cell changes its neighbours' pin access. Such a net is listed for
+  # the next attempt, which removes its wires too and routes it on its guides. The router
+  # is not run again in this session, since its own copy of the database keeps the state
+  # of the failed run.
+  if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      utl::error FLW 53 "eco: detailed route stopped with $message"
+    }
+    set new_nets {}
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 $slash-1]]
+      set net NULL
+      if {$inst ne "NULL" && [$inst findITerm [string range $pin $slash+1 end]] ne "NULL"} {
+        set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+      } elseif {[$block findBTerm [string range $pin $slash+1 end]] ne "NULL"} {
+        set net [[$block findBTerm [string range $pin $slash+1 end]] getNet]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 54 "eco: no net at $pin after DRT-1231"
+      }
+      if {![dict exists $touched [$net getName]] && [lsearch -exact $new_nets [$net getName]] < 0} {
+        lappend new_nets [$net getName]
+      }
+    }
+    if {[llength $new_nets] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      utl::error FLW 57 "eco: DRT-1231 in attempt $attempt at [lsort -unique [dict values $pins]]"
+    }
+    set file [open $access_file a]
+    puts $file "attempt $attempt"
+    foreach name $new_nets {
+      puts $file $name
+    }
+    close $file
+    close [open $::env(RESULTS_DIR)/5_5_eco_retry w]
+    utl::error FLW 58 "eco: DRT-1231 on [join $new_nets], listed for attempt [expr {$attempt + 1}]"
+  }
+
+  # Repair antennas as the flow does
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 55 "eco: nets left unrouted"
+  }
+
+  # Compare the markers with the routed database
+  set markers_before [count_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  drt::check_drc -output_file $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+  set markers_after [count_markers $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
+  puts "eco: $markers_after markers after the ECO, $markers_before before"
+  if {$markers_after > $markers_before + $::env(ECO_NEW_MARKERS)} {
+    utl::error FLW 56 "eco: the ECO added [expr {$markers_after - $markers_before}] routing markers"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
 
 # Rename nets that share a name with an instance
 # The clock tree's leaf pads were named alike, which a Verilog netlist cannot hold.
@@ -33,3 +227,23 @@ puts "eco: $renamed nets renamed apart from instances"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Time the written database
+# Extraction changes the database in memory, so it follows the write.
+if {[llength $::hold_cells] > 0} {
+  set ::clock_tree_built 1
+  read_sdc $::env(DEWBERRY_SDC)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_5_eco.spef
+  if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco.spef
+    }
+  } else {
+    read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}

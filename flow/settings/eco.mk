@@ -8,6 +8,16 @@ export ECO_VT_FROM      = _L
 export ECO_VT_TO        = _SL
 export ECO_ROUNDS       = 6
 
+# Delay cells for hold, in order of delay, and the rounds that may chain them. The
+# platform bars the *xp* cells from the flow, so the ECO frees them for itself.
+export ECO_HOLD_CELLS  = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export ECO_HOLD_ROUNDS = 3
+
+# Attempts that the ECO may make after DRT-1231, and the routing markers that it may add
+# to those of the routed database
+export ECO_ROUTE_ATTEMPTS = 3
+export ECO_NEW_MARKERS    = 0
+
 # The platform gives M8 and M9 no resistance, which stops the final report's own grid
 # analysis. The drop is judged by the sign-off run, so the final report skips it.
 export PWR_NETS_VOLTAGES =
