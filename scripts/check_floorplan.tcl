@@ -362,6 +362,59 @@ foreach bterm [$block getBTerms] {
 }
 pass_or_fail [expr {$high_pins == 0}] "signal pins above $MAX_ROUTING_LAYER: $high_pins"
 
+# Port buffers
+# The clock ports are left out, because their root buffers are placed with the clock tree.
+# An input that drives nothing has no buffer to check and is only listed.
+puts "Port buffers"
+set buffered 0
+set bare {}
+set unloaded {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $port in {clk axi_clk}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms {}
+  set other_ports 0
+  if {$net ne "NULL"} {
+    set iterms [$net getITerms]
+    set other_ports [expr {[llength [$net getBTerms]] - 1}]
+  }
+  set direction [$bterm getIoType]
+  if {$direction eq "INPUT" && [llength $iterms] == 0 && $other_ports == 0} {
+    lappend unloaded $port
+    continue
+  }
+  set problem ""
+  if {$direction ni {INPUT OUTPUT}} {
+    set problem "direction $direction"
+  } elseif {$other_ports > 0} {
+    set problem "net shared with $other_ports other ports"
+  } elseif {[llength $iterms] != 1} {
+    set problem "[llength $iterms] pins on its net"
+  } else {
+    set iterm [lindex $iterms 0]
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin "$master/[[$iterm getMTerm] getName]"
+    if {![string match BUF* $master]} {
+      set problem "reaches $pin"
+    } elseif {$direction eq "INPUT" && ![$iterm isInputSignal]} {
+      set problem "reaches the output $pin"
+    } elseif {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} {
+      set problem "reaches the input $pin"
+    }
+  }
+  if {$problem eq ""} {
+    incr buffered
+  } else {
+    lappend bare "$port ($problem)"
+  }
+}
+puts "  note  [llength $unloaded] inputs drive nothing: [join $unloaded {, }]"
+pass_or_fail [expr {$buffered > 0 && [llength $bare] == 0}] \
+  "signal ports on exactly one buffer pin: $buffered[expr {[llength $bare] ? ", without a port buffer: [join $bare {, }]" : ""}]"
+
 # Scan
 puts "Scan"
 set flops 0

@@ -1,0 +1,158 @@
+Continuous integration
+======================
+
+CI runs ``bash .ci/run`` on a fresh clone with an empty home folder. The script makes sure
+that the tools are present, then runs ``make ci``, the test command of the README. That
+target runs the function checks (the model's self-test, the unit benches and the sign-off
+command's lock, design, bench, mutants and coverage checks) beside the layout (synthesis,
+floorplan and global placement, then the flow checks in both modes, the floorplan and scan
+check and the sign-off command's early run on the placed database). A fresh clone has an
+empty ``build/``, so every stage runs.
+
+Install step
+------------
+
+The EDA tools of this machine lie in ``/usr/local/bin`` and ``/opt``, and ``.ci/run`` puts
+``/usr/local/bin`` on the path first, because ``/usr/bin`` holds older Verilator and Icarus
+builds. A command that is missing is installed from Debian, and NumPy is installed for
+whichever ``python3`` the path gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Needed
+     - Installed from
+   * - ``make``, ``g++``, ``perl``, ``python3``, ``time``, ``verilator``, ``iverilog``,
+       ``klayout``
+     - the Debian package of the same name
+   * - NumPy
+     - ``python3-numpy`` for Debian's Python, pip for any other (such as a pyenv one)
+   * - ``openroad``, ``yosys``, ``signoff``, OpenROAD-flow-scripts and its ASAP7 platform
+     - no registry, so the script stops and names them
+
+Nothing is fetched when every tool is present, and the step then takes under a second. The
+install path was tried in two ways. In a minimal Debian 13 root file system, made with
+``debootstrap --variant=minbase trixie`` and entered with ``chroot``, the script installed
+the Debian packages in 34 s and stopped on the tools that no registry provides::
+
+    ci: installing Debian packages: make g++ python3 time verilator iverilog klayout python3-numpy
+    ci: not installed and not installable from a package registry: openroad yosys signoff OpenROAD-flow-scripts(/opt/orfs/flow) asap7-platform
+
+Afterwards the root held Verilator 5.032, Icarus 12.0, KLayout 0.30.0 and NumPy 2.2.4 for
+Python 3.13. With a new virtual environment without NumPy first on the path, the script
+installed NumPy 2.4.6 into it with pip in 3 s::
+
+    ci: installing Python packages for /tmp/venvtest/bin/python3: numpy
+
+Run time
+--------
+
+Each part of ``make ci`` was timed on a fresh clone, with the sign-off lock beside it, on
+this machine while other flow runs shared it. The load average is given beside each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Before (s)
+     - After (s)
+   * - model self-test and unit benches
+     - 63
+     - 29
+   * - sign-off function checks (bench, coverage and mutants side by side)
+     - 152
+     - 155
+   * - synthesis (Yosys 167 to 171 s, of which ABC 129 s)
+     - 182
+     - 187
+   * - floorplan (four stages)
+     - 51
+     - 51
+   * - global placement (stage 3_3 alone 326 and 307 s)
+     - 342
+     - 325
+   * - flow checks, func and shift
+     - 36
+     - 23 and 29, side by side
+   * - floorplan and scan check
+     - about 25
+     - 33, side by side
+   * - sign-off early run
+     - about 85
+     - 95, side by side
+   * - checks on the placed database, together
+     - 145
+     - 95
+   * - whole run
+     - 721 (12 min 1 s), load 1.9 to 4
+     - 659 (10 min 59 s), load 4.5 to 12.7
+
+The function checks end after about three minutes, while synthesis still runs, so the run
+time is that of the layout. The four checks on the placed database used to run one after
+another. They only read the database, so ``make ci`` now runs them side by side, and the
+early run, which reads each mode at every corner, sets their length. With six jobs at the
+top level, the model self-test now also runs beside the unit benches.
+
+Synthesis and global placement take 8.5 of the 11 minutes. ABC maps the modules one after
+another on one core, and global placement keeps about 2.5 of its eight threads busy. Both
+stages make the netlist and placement that sign-off judges, so their settings were not
+changed to save time. The 26 to 31 minutes of the previous rehearsal did not recur, even
+with a load of up to 13.7 from other runs.
+
+Port buffer check
+-----------------
+
+The floorplan and scan check (``scripts/check_floorplan.tcl``, run by ``make
+check-floorplan`` in CI and by ``make check-pins`` on later databases) holds every signal
+port to a port buffer. An input port must drive exactly one pin, the input of a buffer,
+and an output port must be driven by exactly one pin, the output of a buffer. A port whose
+net is shared with another port also fails. The clock ports ``clk`` and ``axi_clk`` are
+left out, because their root buffers are placed at the clock tree stage. An input that
+drives nothing has no buffer to check and is listed. These are the eleven inputs that the
+register map ignores (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]`` and
+``s_axi_wdata[31:25]``).
+
+On the global placement of the CI run, and on the clock tree database of run ``base``
+(``make check-pins``), every one of the 399 other ports passed::
+
+    Port buffers
+      note  11 inputs drive nothing: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], ...
+      ok    signal ports on exactly one buffer pin: 399
+
+To see the check fail, a copy of the global placement of run ``base`` had the port buffers
+of ``scan_in[0]`` and ``irq`` taken out in OpenROAD, with each buffer's inner pins moved
+onto the port's net:
+
+.. code-block:: tcl
+
+    read_db good.odb
+    set block [ord::get_db_block]
+    foreach port {scan_in[0] irq} {
+      set bterm [$block findBTerm $port]
+      set port_net [$bterm getNet]
+      set buffer [[lindex [$port_net getITerms] 0] getInst]
+      set pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+      set inner [[$buffer findITerm $pin] getNet]
+      odb::dbInst_destroy $buffer
+      foreach iterm [$inner getITerms] {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      odb::dbNet_destroy $inner
+    }
+    write_db bare.odb
+
+``make check-floorplan CHECK_DB_global=bare.odb`` then failed with exit status 2 and named
+both ports::
+
+      FAIL  signal ports on exactly one buffer pin: 397, without a port buffer: irq (reaches INVx1_ASAP7_75t_L/Y), scan_in[0] (reaches SDFHx1_ASAP7_75t_L/SI)
+    check_floorplan: 78 checks, 1 failed
+
+Not checked
+-----------
+
+The install step was not run on a machine without the EDA tools, which no registry
+provides, so the Debian packages were installed in a separate root. The run times were
+measured on a shared machine, and a run under the load of detailed routing on twelve
+threads was not timed. The port buffer check has not yet run on a routed or final
+database.
