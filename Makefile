@@ -187,6 +187,7 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_in.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
+	cp $(REPORTS)/5_route_drc.rpt $(ECO_RESULTS)/5_route_in_drc.rpt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	attempt=1; until $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_apply_$$attempt; do test -f $(ECO_RESULTS)/5_5_eco_retry || exit 1; attempt=$$((attempt + 1)); done

@@ -3,11 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_in.odb 5_route_in.sdc
 
-# Count the routing markers that the ECO must not add to
-# The check runs here, ahead of extraction, which drops the router's patch shapes. In the
-# apply session the checker's copy of the database would miss the new cells' names.
-drt::check_drc -output_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(DEWBERRY_SDC)

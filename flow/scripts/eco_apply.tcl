@@ -196,11 +196,13 @@ if {[llength $::hold_cells] > 0} {
     utl::error FLW 55 "eco: nets left unrouted"
   }
 
-  # Compare the markers with the routed database
-  set markers_before [count_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  drt::check_drc -output_file $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-  set markers_after [count_markers $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
-  puts "eco: $markers_after markers after the ECO, $markers_before before"
+  # Compare the router's markers with those of the routed database
+  # The router's own checker needs about 49 GB on this block, more than the machine has,
+  # so the counts come from the router's reports: the routed stage's last iteration and
+  # this session's last iteration.
+  set markers_before [count_markers $::env(RESULTS_DIR)/5_route_in_drc.rpt]
+  set markers_after [count_markers $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]
+  puts "eco: $markers_after router markers after the ECO, $markers_before before"
   if {$markers_after > $markers_before + $::env(ECO_NEW_MARKERS)} {
     utl::error FLW 56 "eco: the ECO added [expr {$markers_after - $markers_before}] routing markers"
   }
