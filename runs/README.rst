@@ -136,3 +136,23 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - about 33,850 deck markers
      - 116,966 cells
      - signoff.rst
+   * - leaf, leaf-level clock tree
+     - RTL of 10106d8, scripts of 3260ca6
+     - clock tree, repaired
+     - -13.1
+     - -0.11
+     - 7.3 (both corners)
+     - not routed
+     - not routed
+     -
+     - clock_tree.rst
+   * - leaf, global route
+     - as above
+     - global route, repaired
+     - +0.2
+     - 0
+     - 10.0
+     - 0
+     - not routed
+     - 54.8% of the core with the SRAMs (124,809 cells)
+     - global_route.rst

@@ -117,3 +117,57 @@ Detailed routing of this database was started on 8 threads and stopped after 54 
 at 80% of its first pass (26,720 markers, 38 GB), to free the memory for run ``base``, so
 there is no DRC count. The insertion delay and skew misses of the tree are carried into
 this database unchanged.
+
+Run leaf
+--------
+
+Run ``leaf`` carries the port buffers, the test enable trees and the leaf-level clock tree
+(runs/clock_tree.rst) into the global route (``make groute``, 10 minutes on 8 threads).
+The first pass overflowed and four extra iterations cleared it. Repair then resized 64
+cells, added 11 buffers for setup and 173 for hold::
+
+    [INFO RSZ-0094] Found 173 endpoints with setup violations.
+    [INFO RSZ-0046] Found 195 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 173 hold buffers.
+
+``make check-groute``::
+
+    ok    overflow 0 at 19.63% usage
+    ok    setup at slow: worst slack 0.2 ps, limit 0.0 ps
+    ok    hold at fast: worst slack 10.0 ps, limit 0.0 ps
+    ok    hold at slow: worst slack 26.1 ps, limit 0.0 ps
+    check_groute: 0 failed
+
+.. list-table:: Global route, run base against run leaf (SS setup, FF hold, placement-based estimate)
+   :header-rows: 1
+
+   * - Figure
+     - Run ``base``
+     - Run ``leaf``
+   * - Setup WNS (ps)
+     - -19.0
+     - +0.2
+   * - Hold (ps)
+     - 10.0
+     - 10.0
+   * - Overflow
+     - 0
+     - 0
+   * - Hold buffers (tree and global route)
+     - 105 and 449
+     - 1,940 and 173
+   * - Cells (``make check-utilization``)
+     - 116,966
+     - 124,809
+   * - Utilization of the L with the SRAMs
+     - 53.3%
+     - 54.8%
+   * - SLVT share
+     - 1.28% (after the ECO)
+     - 2.01%
+
+The tree step's worst setup paths before repair were the enables of the split gate-lane
+clock gates. A gate-lane gate's enable now reaches more than 100 copies through an INVx1 and an
+AO21x2 that synthesis sized for one pin (353 ps of slew at SS), and repair buffered them.
+The extra cells are the 766 gate copies, 584 leaf buffers, 275 pads and 131 test-enable
+leaves of the new leaf level, and the hold buffers of the tree step.

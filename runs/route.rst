@@ -68,3 +68,46 @@ Not run
 
 No hold buffers were added after routing, and no second router pass was tried on the two
 M4 markers.
+
+Run leaf
+--------
+
+Run ``leaf`` (scripts of ab87e7b) was routed by the Makefile's stages in one build folder
+(``make cts``, ``make groute``, ``make route``, ``make final``), each started as the one
+before ended and none edited by hand.
+
+The router took 55.6 minutes on 12 threads and 43.3 GB, against 1 hour 55 minutes for run
+``base``. Its first pass left 46,154 markers and the second 8,285. The same two M4 spacing
+markers as in run ``base`` stayed through the 64 passes::
+
+    violation type: Metal Spacing
+        srcs: inst:u_weight_buffer/u_weight1/u_ram net:u_weight_buffer/u_weight0/macro_data\[0\]
+        bbox = (209.0880, 169.4400) - (209.1120, 169.4880) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_frame_store/u_frame1/u_ram net:u_frame_store/u_frame0/macro_data\[0\]
+        bbox = (31.8160, 169.4400) - (31.8400, 169.4880) on Layer M4
+
+Both lie where the lowest pin wire of the upper SRAM of a stacked pair (``macro_data[0]``
+of ``u_weight0`` and ``u_frame0``) passes the obstruction of the lower SRAM. They follow
+from the gap between the two SRAMs of a column, which the floorplan sets, and the router
+cannot clear them. They are open until the stacked pairs get a wider gap. The signal
+wires are 656,240 um long with 1,258,281 vias, and fill placed 159,441 filler and decap
+cells.
+
+The first ECO attempt counted the routed database's markers with the router's own checker
+(``drt::check_drc``), which the kernel stopped at 49 GB::
+
+    Out of memory: Killed process 31788 (openroad.bin) total-vm:49697612kB, anon-rss:49000836kB
+
+The stage now compares the markers of its own detailed route with those of the routed
+stage's last iteration. On run ``leaf`` it needed no hold cell. It swapped 64 cells to
+SLVT in one round::
+
+    eco: round 1, setup -13.7 ps, hold 2.3 ps, 0 cells swapped
+    eco: round 2, setup 5.3 ps, hold 2.3 ps, 64 cells swapped
+    eco: hold round 1, setup 5.3 ps, hold 2.3 ps, 0 cells inserted
+
+The ECO stage and the final database took 4.7 minutes. The final report of this run read
+the flow's own constraints and the SPEF once, and gave -2.9 ps of hold against the ECO
+session's +2.3 ps. It now reads the block's constraints and the SPEF for each corner, as
+the ECO session does.

@@ -24,10 +24,17 @@ puts "final_report: deleted $deleted routing obstructions"
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 
-# Extract and time
+# Extract and time with the block's constraints
+# The SPEF is read for each corner, since one read leaves the fast corner's hold a few ps
+# away from the sign-off timing.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(DEWBERRY_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
