@@ -156,3 +156,23 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - not routed
      - 54.8% of the core with the SRAMs (124,809 cells)
      - global_route.rst
+   * - leaf, detailed route and ECO
+     - RTL of 10106d8, scripts of ab87e7b
+     - final database and GDS
+     - +5.3 (flow's extraction)
+     - 0
+     - +2.3
+     - 0
+     - 2 router markers
+     - 118,337 placed cells
+     - route.rst
+   * - leaf, full sign-off
+     - as above
+     - SIGNOFF FAIL
+     - +5.3
+     - 0
+     - -0.024 (FF)
+     - 0
+     - 2 router markers, no deck marker
+     - 118,337 placed cells
+     - signoff.rst

@@ -1,5 +1,109 @@
-Sign-off of run base
-====================
+Sign-off
+========
+
+Run leaf
+--------
+
+The second full sign-off ran on the final database and GDS of run ``leaf`` (RTL of
+10106d8, flow scripts of ab87e7b) in both modes at SS, TT and FF::
+
+    signoff run signoff/dewberry_gru.toml --record
+
+It took 28 minutes and ended in SIGNOFF FAIL, with 24 checks passed. The clock, slew and
+port-buffer misses of run ``base`` are gone, and sign-off asked for their pending rows to
+be removed, which failed ``clocks`` and ``electrical`` in this run. ``rebuilt`` failed
+because the configuration in the work tree already named hand-off views that were not yet
+built. Two misses are left open:
+
+- ``routing``: two M4 spacing markers at the joints of the stacked SRAM pairs (the
+  detailed route record), the only markers of the router's checker::
+
+      fail rules/Metal_Spacing/M4: 2 ... inst:u_frame_store/u_frame1/u_ram and u_frame_store/u_frame0/macro_data[0] at 31.828 169.464 um, inst:u_weight_buffer/u_weight1/u_ram and u_weight_buffer/u_weight0/macro_data[0] at 209.100 169.464 um
+
+- ``slack``: hold at FF misses by 0.024 ps on one port path in both modes::
+
+      fail hold/func/FF: -2.4e-05 ns (at least 0), stall_in to u_weight_chain/stall_east$_DFF_P_/D; 1 of 51189 endpoints miss
+
+  The ECO stage held hold to 0 ps on its own timing, where this path read at least 2.3 ps
+  more. The stage now keeps 5 ps of hold and 20 ps of setup.
+
+The deck found no judged marker in the 110 of 550 windows that it samples, and the trace
+against the database passed. The block's own checks (``make block-checks`` on the final
+database) all passed, ``check-clock`` among them.
+
+.. list-table:: Worst slack, extracted parasitics, 5% OCV (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +5.3
+     - +18.1
+   * - func
+     - TT
+     - +164.9
+     - +9.8
+   * - func
+     - FF
+     - +230.5
+     - -0.024
+   * - shift
+     - SS
+     - +350.8
+     - +18.1
+   * - shift
+     - TT
+     - +382.2
+     - +9.8
+   * - shift
+     - FF
+     - +398.0
+     - -0.024
+
+.. list-table:: Main figures, run base against run leaf
+   :header-rows: 1
+
+   * - Figure
+     - Run ``base``
+     - Run ``leaf``
+   * - Mean clk arrival at SS, skew (ps)
+     - 263.1, 101.0
+     - 253.0, 43.7
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 151.2
+     - 25.4
+   * - Port-register skew (ps, limit 44.4)
+     - 71.0
+     - 22.3
+   * - ``cell_area_um2``
+     - 16,162.2
+     - 16,818.1
+   * - Placed cells
+     - 117,275
+     - 118,337
+   * - Signal wire length (um)
+     - 651,524
+     - 656,241
+   * - Power at TT, workload activity (mW)
+     - 85.5, clock 10.7
+     - 96.0, clock 21.2
+   * - Static IR drop
+     - 0.94% (6.6 mV)
+     - 0.96% (6.7 mV)
+   * - Setup at SS, func (ps)
+     - +16.8
+     - +5.3
+
+The clock power doubled, since the ICGx8DC copies and the BUFx12 leaf buffers that
+hold the clock-pin slew down switch more capacitance than the ICGx4 gates that drove
+their registers directly. Setup at SS fell to +5.3 ps because the ECO stage stopped at its
+margin of 5 ps. Its new margin of 20 ps has not yet run.
+
+Run base
+--------
 
 The first full sign-off ran on the final database and GDS of run ``base`` (RTL of
 10106d8, flow scripts of 20ec08c, constraints of 5d36a9a) in both modes at SS, TT and FF::
@@ -34,7 +138,7 @@ sdc, constrained and exceptions.
      - 151.2 ps
 
 Timing
-------
+^^^^^^
 
 .. list-table:: Worst slack, extracted parasitics
    :header-rows: 1
@@ -75,7 +179,7 @@ R7) have at least +619 ps of setup slack (``s_axi_wready`` at SS, ``irq`` +716 p
 ps of hold slack (``s_axi_rdata[7]`` at FF).
 
 Misses
-------
+^^^^^^
 
 .. list-table:: Failed checks of the full run
    :header-rows: 1
@@ -123,7 +227,7 @@ gate-lane registers with a slow edge. Both point to fewer registers for each gat
 leaf buffer below the larger gates.
 
 Layout
-------
+^^^^^^
 
 The ECO stage extracted the routed database and then wrote it. Extraction drops the
 router's small patch shapes from the database in memory, so the final database and GDS
@@ -134,7 +238,7 @@ deck, the layout-versus-database check and the timing were run again on it with 
 their results follow in the next section.
 
 Rerun of the layout checks
---------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 
@@ -153,7 +257,7 @@ On the final database of the corrected ECO stage:
   run's 43,066 markers.
 
 Not run
--------
+^^^^^^^
 
 No hold buffer was added after routing, and no full sign-off has run on the final database
 of the corrected ECO stage. The LEF, the Liberty models, the model error and the pair check

@@ -72,7 +72,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "eco: no cell left to swap on the failing paths"
     break
   }
-  if {[worst_slack min] < $hold_margin && [worst_slack min] < $hold} {
+  # Take back a round that makes hold fail outright
+  # Hold between zero and the margin is left to the delay cells below.
+  if {[worst_slack min] < 0.0 && [worst_slack min] < $hold} {
     dict for {name change} $changes {
       lassign $change inst master
       $inst swapMaster $master

@@ -1,9 +1,12 @@
 # ECO and final report settings
 
 # Setup and hold margins, in ps, that the ECO stage repairs to on the routed database,
-# and the threshold-voltage swap that it uses
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 0
+# and the threshold-voltage swap that it uses. Setup keeps the +16.8 ps that run base
+# signed off, which run leaf's margin of 5 ps (+5.3 ps signed off) gave away. The
+# sign-off timing of run leaf read hold at FF 2.3 ps below the ECO session's (stall_in
+# at -0.02 ps), so hold keeps 5 ps.
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN  = 5
 export ECO_VT_FROM      = _L
 export ECO_VT_TO        = _SL
 export ECO_ROUNDS       = 6
