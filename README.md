@@ -4,52 +4,59 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 ![Final layout](runs/final.png)
 
-*Final layout of run `base` (RTL of 10106d8, flow scripts of 20ec08c): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
+*Final layout of run `leaf` (RTL of 10106d8, flow scripts of ab87e7b): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-The block is **not signed off**. Its first full pass runs from the RTL to a routed database and GDS, and the full sign-off run on it ended in SIGNOFF FAIL. Setup is met in both modes at SS, TT and FF. Hold misses by 7.5 ps on one unbuffered scan input, the clock tree misses its skew, slew and port-skew limits, and the first GDS failed the kit's deck, which the corrected ECO stage's GDS passes. Every miss stands in signoff/pending (runs/signoff.rst). The RTL is frozen (specification, RTL freeze).
+The block is **not signed off**. The sign-off of run `leaf` ended in SIGNOFF FAIL with two misses left open: two M4 spacing markers where the stacked SRAM pairs meet, and hold at FF short by 0.024 ps on the `stall_in` port path. The clock tree, the port buffers and the slew now meet every limit, DRC and LVS pass, and the block's own checks all pass. Run `leaf` was built stage by stage with the Makefile's targets in one build folder; `make signoff` has not yet run end to end from a clean checkout. Every miss stands in signoff/pending (runs/signoff.rst). The RTL is frozen (specification, RTL freeze).
 
 ## Targets
+
+Figures are from run `leaf` (flow scripts of ab87e7b, sign-off run recorded in runs/signoff.csv at dcb1c5c) unless the row says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | bench `workload` in CI, 10106d8 |
-| Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | sign-off bench and gatesim, `base`, 8c2bcd0 |
-| Core clock at SS | 888.9 ps | setup +16.8 ps at SS, +162.7 ps at TT, +238.0 ps at FF (func) | full sign-off, `base`, 20ec08c |
-| Hold, every corner | met | -7.5 ps at SS, -4.3 ps at TT, -5.5 ps at FF, all on `scan_in[0]` to one scan input (missed) | full sign-off, `base`, 20ec08c |
-| Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, 8c2bcd0 |
-| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes; AXI and irq outputs +619 ps setup, +43 ps hold | full sign-off, `base`, 20ec08c |
-| Starting utilization | 54% | 53.7% on the L, with the hold-buffer allowance; 53.3% after routing | `make check-utilization`, `base`, 6420012 |
-| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 296.4 ps, largest 359.7 ps, skew 93.8 ps (missed); axi_clk: mean 292.0 ps, skew 5.7 ps. Sign-off, extracted: clk mean 263.1 ps, skew 101.0 ps | `make check-clock` and full sign-off, `base`, 20ec08c |
-| SLVT share | at most 28% of cells | 1.28% of 116,966 cells after the ECO | `make check-vt`, `base`, 20ec08c |
-| Static IR drop | within 3% per rail | 0.94% (6.6 mV) at 85.5 mW, with the specification's SRAM powers | full sign-off, `base`, 20ec08c |
-| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,111 flip-flops, 39,313 bits shifted without error | `make check-scan` on the final netlist, `base`, fa03f5c |
-| Liberty models, pair check | within 5 ps, two instances meet | not yet run | |
-| Cell count | about 48,000 | 121,975 at first synthesis (C = 4); 116,966 after global route | first synthesis, 3d713e2; `base` |
+| Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | sign-off bench and gatesim, `leaf`, ab87e7b |
+| Core clock at SS | 888.9 ps | setup +5.3 ps at SS, +164.9 ps at TT, +230.5 ps at FF (func); shift +350.8 ps and more | full sign-off, `leaf`, ab87e7b |
+| Hold, every corner | met | +18.1 ps at SS, +9.8 ps at TT, -0.024 ps at FF on `stall_in` to `u_weight_chain/stall_east` (missed) | full sign-off, `leaf`, ab87e7b |
+| Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, `leaf`, ab87e7b |
+| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes | full sign-off, `leaf`, ab87e7b |
+| Starting utilization | 54% | 53.7% on the L, with the hold-buffer allowance; 54.8% after routing | `make check-utilization`, `leaf`, ab87e7b |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 295.3 ps, largest 321.4 ps, skew 47.6 ps; axi_clk: mean 296.7 ps, skew 4.8 ps. Sign-off, extracted: clk mean 253.0 ps, skew 43.7 ps | `make check-clock` and full sign-off, `leaf`, ab87e7b |
+| Clock-pin slew, port-register skew | at most 60 ps at TT, 44.4 ps | 25.4 ps, 22.3 ps | full sign-off, `leaf`, ab87e7b |
+| SLVT share | at most 28% of cells | 2.06% of 118,028 cells | `make check-vt`, `leaf`, ab87e7b |
+| Static IR drop | within 3% per rail | 0.96% (6.7 mV) at 96.0 mW, with the specification's SRAM powers | full sign-off, `leaf`, ab87e7b |
+| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,111 flip-flops, 39,313 bits shifted without error | `make check-scan` on the final netlist, `leaf`, ab87e7b |
+| Liberty models, pair check | within 5 ps, two instances meet | not yet run on this database | |
+| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size) | 119,259 at synthesis, 118,337 placed after routing | sign-off `synth_cells`, `leaf`, ab87e7b |
+| Outline | `die_area_um2` at most 51,743 | 51,742.7 | full sign-off, `leaf`, ab87e7b |
 
-The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2. Sign-off reports the bounding box as `die_area_um2` = 51,742.7.
+The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2. Sign-off reports the bounding box as `die_area_um2`.
 
 ## Closed
 
-- Specification, interface and review table (doc/), with the second reading's cases C1 to C5 settled in the specification.
+- Specification, interface and review table (doc/), with the second reading's cases C1 to C5 settled in the specification, and the measured cell count derived in the specification (Size).
 - Bit-exact reference model with its self-test, activation tables and test-case generator (model/, tests/).
 - Full RTL at C = 4 (rtl/), frozen at 10106d8. Unit benches of the datapath and of the frame, state and AXI units (tests/unit/), and the top-level testbench of eleven runs (tb/).
 - Mutants: 29 of 30 and 18 of 20 are caught (bars 26 and 14). The three survivors left cannot be seen at the ports (tb/README.rst). Coverage is 98.98% of lines and 97.52% of branches (bar 90%), and runs in CI.
-- The flow from RTL to GDS with the designed L floorplan, scan flip-flops on 16 chains, a designed clock tree (runs/clock_tree.rst), global and detailed routing on M1 to M7, an ECO stage on the routed database and the final database (runs/route.rst). `make signoff` runs it from a clean checkout.
-- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets and the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst).
-- The full sign-off run in both modes at SS, TT and FF (runs/signoff.rst, runs/signoff.csv).
+- The flow from RTL to GDS with the designed L floorplan, scan flip-flops on 16 chains, a port buffer on every port, buffered trees for `scan_en` and `test_mode`, a leaf-level clock tree (runs/clock_tree.rst), global and detailed routing on M1 to M7, an ECO stage on the routed database that swaps threshold voltage for setup and inserts delay cells for hold, and the final database (runs/route.rst).
+- The clock tree: every register and SRAM clock pin one leaf stage below the tree, within the insertion, skew, clock-pin slew and port-skew limits (runs/clock_tree.rst, runs/signoff.rst).
+- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers and the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass on run `leaf`'s final database.
+- CI installs missing Debian and Python packages and took 15 minutes on a clean clone with an empty HOME under load (runs/ci.rst).
 
 ## Open
 
 | Item | State |
 |---|---|
-| Cell count | 2.4 times the planned 48,000 cells. C = 3 would come nearer but misses the specification's step time of 25,300 cycles (33,024), so C stays at 4. |
+| Routing markers | two M4 spacing markers where the lowest pin wire of the upper SRAM of a stacked pair passes the lower SRAM's obstruction (`u_frame0`, `u_weight0`); the gap between stacked SRAMs is set by the floorplan and is not yet widened |
+| Hold | -0.024 ps at FF on `stall_in`; the ECO stage held hold to 0 ps on its own timing, which read this path 2.3 ps high, and now keeps 5 ps. Not yet rerun |
+| Setup margin | +5.3 ps at SS against the +16.8 ps of run `base`, since the ECO stage stopped at its 5 ps margin; it now keeps 20 ps. Not yet rerun |
+| Full run | `make signoff` has not yet run end to end from a clean checkout with the current scripts |
+| ECO hold insertion | proven on the flow's small example design only; on run `leaf` it had nothing to insert. Its marker comparison now reads the router's reports, since the router's checker needs 49 GB on this block, and that comparison has not yet been seen to fail |
+| Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
+| Clock power | 21.2 mW of 96.0 mW, twice run `base`'s 10.7 mW, from the ICGx8DC gate copies and leaf buffers that hold the clock-pin slew down |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
-| Clock tree | largest insertion 359.7 ps and skew 93.8 ps against 350 ps and 80 ps; sign-off finds 151 ps of clock slew at TT behind the split clock gates (limit 60 ps) and 71 ps of port-register skew (limit 44 ps) |
-| Hold | -7.5 ps on `scan_in[0]`, which has no port buffer; the ECO stage swaps cells and adds no buffer |
-| GDS against the deck, router markers | on the first final database: 16 wires missing from the GDS, about 33,850 deck markers (mostly V1 enclosure by M2) and 43,066 router markers, traced to the ECO stage writing its database after extraction, which drops the router's patches. The corrected stage's GDS passes the trace against the database and the deck (110 of 550 windows); the router's checker has not yet run on it (runs/signoff.rst) |
-| Port buffers and slew | 17 ports (the scan inputs among them) have no port buffer, and three clock-gate test enables reach 0.324 ns of slew against 0.32 ns |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
-| Hand-off views | LEF, Liberty (SS, TT, FF), SPEF, SDC and the model and pair checks not yet written |
+| Hand-off views | LEF, Liberty (SS, TT, FF), SPEF, SDC and the model and pair checks not yet landed |
 
 ## Using it
 
@@ -59,6 +66,6 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database. `make signoff` rebuilds every stage whose inputs changed down to the GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then runs the sign-off command and the block's own checks. It takes about five hours on this machine (detailed routing about two, the sign-off run one and a half), so it runs outside CI.
+It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database. `make signoff` rebuilds every stage whose inputs changed down to the GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then runs the sign-off command and the block's own checks. On run `leaf` the stages took about 2 hours on this machine (synthesis to placement 12 minutes, clock tree 6, global route 10, detailed route 56 at 12 threads, ECO and final database 5) and the sign-off run 28 minutes, so it runs outside CI.
 
 The documents are in doc/: the specification (plan.rst), the interface (interface.rst), the activation tables (tables.rst) and the review table (design_review.rst). Run records are in runs/.
