@@ -111,3 +111,17 @@ The ECO stage and the final database took 4.7 minutes. The final report of this 
 the flow's own constraints and the SPEF once, and gave -2.9 ps of hold against the ECO
 session's +2.3 ps. It now reads the block's constraints and the SPEF for each corner, as
 the ECO session does.
+
+With the margins raised to 20 ps of setup and 5 ps of hold, the ECO stage ran again on
+run ``leaf``'s routed database. Its timing session swapped 684 cells and put two HB1xp67
+delay cells in front of the two loads under 5 ps::
+
+    eco: round 2, setup 20.3 ps, hold 2.3 ps, 684 cells swapped
+    eco: HB1xp67_ASAP7_75t_L before u_weight_chain/stall_east$_DFF_P_/D, hold 3.4 to 13.0 ps, setup 386.0 to 366.0 ps
+    eco: hold round 2, setup 20.3 ps, hold 5.3 ps, 2 cells inserted
+
+The apply session placed the cells within 0.41 um of their loads and routed four nets
+again, but its detailed route worked over the whole block, about 8 minutes and 41 GB a
+pass, and left 16 markers after the first pass. It was stopped in its second pass to keep
+the session's time, so this ECO has no database and no sign-off. The stage now limits the
+router to ``ECO_ROUTE_END_ITERATION`` (5) passes, which has not yet run.

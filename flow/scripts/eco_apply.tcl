@@ -143,7 +143,9 @@ if {[llength $::hold_cells] > 0} {
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # Limit the router's passes
+  # Each pass covers the whole block (about 8 minutes here), however few cells changed.
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
   lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
 
   # Stop for another attempt after DRT-1231

@@ -16,9 +16,10 @@ export ECO_ROUNDS       = 6
 export ECO_HOLD_CELLS  = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export ECO_HOLD_ROUNDS = 3
 
-# Attempts that the ECO may make after DRT-1231, and the routing markers that it may add
-# to those of the routed database
+# Attempts that the ECO may make after DRT-1231, the router passes of its detailed route,
+# and the routing markers that it may add to those of the routed database
 export ECO_ROUTE_ATTEMPTS = 3
+export ECO_ROUTE_END_ITERATION = 5
 export ECO_NEW_MARKERS    = 0
 
 # The platform gives M8 and M9 no resistance, which stops the final report's own grid

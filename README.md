@@ -48,8 +48,9 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Item | State |
 |---|---|
 | Routing markers | two M4 spacing markers where the lowest pin wire of the upper SRAM of a stacked pair passes the lower SRAM's obstruction (`u_frame0`, `u_weight0`); the gap between stacked SRAMs is set by the floorplan and is not yet widened |
-| Hold | -0.024 ps at FF on `stall_in`; the ECO stage held hold to 0 ps on its own timing, which read this path 2.3 ps high, and now keeps 5 ps. Not yet rerun |
-| Setup margin | +5.3 ps at SS against the +16.8 ps of run `base`, since the ECO stage stopped at its 5 ps margin; it now keeps 20 ps. Not yet rerun |
+| Hold | -0.024 ps at FF on `stall_in`; the ECO stage held hold to 0 ps on its own timing, which read this path 2.3 ps high, and now keeps 5 ps |
+| Setup margin | +5.3 ps at SS against the +16.8 ps of run `base`, since the ECO stage stopped at its 5 ps margin; it now keeps 20 ps |
+| ECO with the new margins | its timing session reached +20.3 ps of setup with 684 swaps and 5.3 ps of hold with two delay cells, one on `stall_east`, but its detailed route took 8 minutes a pass over the whole block and was stopped in its second pass for time (runs/route.rst). The stage now limits the router to 5 passes, not yet run |
 | Full run | `make signoff` has not yet run end to end from a clean checkout with the current scripts |
 | ECO hold insertion | proven on the flow's small example design only; on run `leaf` it had nothing to insert. Its marker comparison now reads the router's reports, since the router's checker needs 49 GB on this block, and that comparison has not yet been seen to fail |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
