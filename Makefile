@@ -189,8 +189,13 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_in.sdc
 	cp $(REPORTS)/5_route_drc.rpt $(ECO_RESULTS)/5_route_in_drc.rpt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_eco_access_nets.txt $(ECO_RESULTS)/5_5_eco_retry $(ECO_RESULTS)/5_5_eco_swaps_only
 	attempt=1; until $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_apply_$$attempt; do test -f $(ECO_RESULTS)/5_5_eco_retry || exit 1; attempt=$$((attempt + 1)); done
+	  RUN_LOG_NAME_STEM=5_5_eco_apply_$$attempt; do test -f $(ECO_RESULTS)/5_5_eco_retry || break; attempt=$$((attempt + 1)); done
+	@# A failed hold-cell route falls back to the swaps alone, marked by 5_5_eco_swaps_only
+	test -f $(ECO_RESULTS)/5_route.odb || { echo "eco: hold cells failed to route; applying the swaps alone"; \
+	  touch $(ECO_RESULTS)/5_5_eco_swaps_only; $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply_swaps ECO_SKIP_HOLD_CELLS=1; }
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.md5
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
@@ -262,7 +267,10 @@ BLOCK_CHECKS := check-xprop check-chain check-scan check-utilization check-vt ch
 
 .PHONY: signoff signoff-command block-checks
 
+# The hand-off views are built first, VIEWS_JOBS sessions side by side; a view that fails
+# there is tried again by signoff-command, which then fails with it.
 signoff: final
+	-$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views
 	$(MAKE) --no-print-directory -k signoff-command block-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb
 
 signoff-command:
@@ -272,3 +280,4 @@ block-checks:
 	@failed=""; for check in $(BLOCK_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "block checks failed:$$failed"; exit 1; fi; echo "block checks: all passed"
+include mk/handoff.mk

@@ -366,6 +366,10 @@ pass_or_fail [expr {$high_pins == 0}] "signal pins above $MAX_ROUTING_LAYER: $hi
 # The clock ports are left out, because their root buffers are placed with the clock tree.
 # An input that drives nothing has no buffer to check and is only listed.
 puts "Port buffers"
+# A port buffer stands within PORT_BUFFER_LIMIT of its pin (centre to centre, Manhattan),
+# so that the wire on the port's side stays a few femtofarads.
+set PORT_BUFFER_LIMIT 10.0
+set farthest_buffer 0.0
 set buffered 0
 set bare {}
 set unloaded {}
@@ -406,14 +410,25 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$problem eq ""} {
+    set pin_box [$bterm getBBox]
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {(abs([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) \
+      + abs([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax])) / 2.0 / $dbu}]
+    set farthest_buffer [expr {max($farthest_buffer, $distance)}]
+    if {$distance > $PORT_BUFFER_LIMIT} {
+      set problem [format "buffer %.1f um from the pin" $distance]
+    }
+  }
+  if {$problem eq ""} {
     incr buffered
   } else {
     lappend bare "$port ($problem)"
   }
 }
 puts "  note  [llength $unloaded] inputs drive nothing: [join $unloaded {, }]"
+puts [format "  note  farthest port buffer %.1f um from its pin" $farthest_buffer]
 pass_or_fail [expr {$buffered > 0 && [llength $bare] == 0}] \
-  "signal ports on exactly one buffer pin: $buffered[expr {[llength $bare] ? ", without a port buffer: [join $bare {, }]" : ""}]"
+  "signal ports on exactly one buffer pin within $PORT_BUFFER_LIMIT um: $buffered[expr {[llength $bare] ? ", without a port buffer: [join $bare {, }]" : ""}]"
 
 # Scan
 puts "Scan"

@@ -82,3 +82,20 @@ reason = "no register field lies in bits 31 to 25, and a field not listed ignore
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR (Interface, Ports)"
+
+# Hand-off views, written by make views from the final database and copied to views/
+[[rebuilt]]
+committed = "views/dewberry_gru.lef"
+built = "build/views/dewberry_gru.lef"
+
+[[rebuilt]]
+committed = "views/dewberry_gru_*.lib"
+built = "build/views/dewberry_gru_*.lib"
+
+[[rebuilt]]
+committed = "views/dewberry_gru_*.sdc"
+built = "build/views/dewberry_gru_*.sdc"
+
+[[rebuilt]]
+committed = "views/dewberry_gru_pins.txt"
+built = "build/views/dewberry_gru_pins.txt"

@@ -22,6 +22,15 @@ proc hold_cell {inst_name term_name master name x y} {
 source $::env(RESULTS_DIR)/5_4_eco_changes.tcl
 puts "eco: [llength $::hold_cells] hold cells to insert"
 
+# Apply the swaps alone
+# When the hold cells could not be routed within the router's passes, the stage applies
+# the threshold-voltage swaps alone, which need no routing, so that the run still reaches
+# its sign-off and the hold endpoints show there as misses.
+if {[info exists ::env(ECO_SKIP_HOLD_CELLS)] && $::env(ECO_SKIP_HOLD_CELLS) eq "1"} {
+  puts "eco: WARNING [llength $::hold_cells] hold cells left out, since their route failed; the swaps alone are applied"
+  set ::hold_cells {}
+}
+
 # Count the markers in a report of the router's checker
 proc count_markers {report} {
   set count 0

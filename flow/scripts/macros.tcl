@@ -35,15 +35,19 @@ if {[llength $state_rams] != 4 || [llength $frame_rams] != 2 || [llength $weight
 
 # Place the columns and pairs
 # The pins are on the left edge in R0, so MY turns them east. Each SRAM faces its channel.
+# The columns' lower SRAMs stand one row pitch (2.16 um) below the band, so that the
+# lowest pin wire of the upper SRAM keeps its spacing from the lower one's obstruction:
+# abutted, run leaf had a metal spacing marker on M4 at each column.
 set upper_y [expr {$band_y + $bank_height}]
+set lower_y [expr {$band_y - $grid_y}]
 place_macro -macro_name [lindex $frame_rams 0] -location [list $frame_x $upper_y] -orientation MY
-place_macro -macro_name [lindex $frame_rams 1] -location [list $frame_x $band_y] -orientation MY
+place_macro -macro_name [lindex $frame_rams 1] -location [list $frame_x $lower_y] -orientation MY
 place_macro -macro_name [lindex $state_rams 0] -location [list $pair_a_x $band_y] -orientation R0
 place_macro -macro_name [lindex $state_rams 1] -location [list [expr {$pair_a_x + $state_width}] $band_y] -orientation MY
 place_macro -macro_name [lindex $state_rams 2] -location [list $pair_b_x $band_y] -orientation R0
 place_macro -macro_name [lindex $state_rams 3] -location [list [expr {$pair_b_x + $state_width}] $band_y] -orientation MY
 place_macro -macro_name [lindex $weight_rams 0] -location [list $weight_x $upper_y] -orientation R0
-place_macro -macro_name [lindex $weight_rams 1] -location [list $weight_x $band_y] -orientation R0
+place_macro -macro_name [lindex $weight_rams 1] -location [list $weight_x $lower_y] -orientation R0
 
 # Set the keep-out around each SRAM
 # Halos keep the placer off the macro edges. Tapcell cuts the rows by the same distance.

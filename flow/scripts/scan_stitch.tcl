@@ -202,3 +202,63 @@ puts "scan: $added port buffers added"
 
 # Connect supplies of the cells added since the grid
 global_connect
+
+# Keep every port buffer at its pin
+# Global placement pulls a port buffer towards the logic that it serves: in run leaf the
+# frame-in buffers sat 78 to 139 um from their pins, with up to 27 fF of wire on the
+# port's side, which the block's Liberty models cannot carry as a pin capacitance. Each
+# buffer further than PORT_BUFFER_SPAN from its pin goes back to the nearest point of the
+# L-shaped core, and the resizer then drives the long wire on the inner side.
+set dbu [$block getDbUnitsPerMicron]
+set port_span [expr {int($::env(PORT_BUFFER_SPAN) * $dbu)}]
+set core_margin_x [expr {int($::env(CORE_MARGIN_X) * $dbu)}]
+set core_margin_y [expr {int($::env(CORE_MARGIN_Y) * $dbu)}]
+set notch_x0 [expr {int($::env(OUTLINE_WIDTH) * 3 / 4 * $dbu)}]
+set notch_y1 [expr {int($::env(OUTLINE_HEIGHT) / 3 * $dbu)}]
+
+# The nearest point of the L to (x y) for a cell of the given size, its lower-left corner
+proc core_point {core x y width height notch_x0 notch_y1 margin_x margin_y} {
+  set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  set west_limit [expr {$notch_x0 - $margin_x - $width}]
+  set north_limit [expr {$notch_y1 + $margin_y}]
+  if {$x > $west_limit && $y < $north_limit} {
+    if {$x - $west_limit <= $north_limit - $y} {
+      set x $west_limit
+    } else {
+      set y $north_limit
+    }
+  }
+  return [list $x $y]
+}
+
+set moved 0
+set farthest 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || $port in {clk axi_clk}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$buffer getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+  if {$distance <= $port_span} {
+    continue
+  }
+  set farthest [expr {max($farthest, $distance)}]
+  set master [$buffer getMaster]
+  $buffer setLocation {*}[core_point $core $pin_x $pin_y [$master getWidth] [$master getHeight] \
+    $notch_x0 $notch_y1 $core_margin_x $core_margin_y]
+  incr moved
+}
+puts [format "scan: %d port buffers moved to their pins, the farthest from %.1f um" $moved [expr {double($farthest) / $dbu}]]
