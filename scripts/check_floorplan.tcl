@@ -185,7 +185,9 @@ foreach entry $rams {
   set orient [$inst getOrient]
   puts "  $name [[$inst getMaster] getName] ($x0 $y0) to ($x1 $y1) $orient"
   pass_or_fail [expr {$orient in {R0 MY}}] "$name is upright ($orient)"
-  pass_or_fail [expr {$y1 <= $core_y1 && $y0 >= $core_y1 - 84.0 - 2.16}] "$name is in the north band"
+  # The band is the 84 um of a state SRAM, one row pitch of rounding, and one row pitch
+  # between the stacked SRAMs of the frame and weight columns.
+  pass_or_fail [expr {$y1 <= $core_y1 && $y0 >= $core_y1 - 84.0 - 2 * 2.16}] "$name is in the north band"
 
   # Pins on the left edge in R0 and on the right in MY, each facing a channel
   if {$orient eq "R0"} {
