@@ -176,3 +176,43 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 2 router markers, no deck marker
      - 118,337 placed cells
      - signoff.rst
+   * - pins, first attempt
+     - RTL of 10106d8, scripts of 262b41d
+     - clock tree, repaired; stopped in global route
+     - -52.7
+     - -1.66
+     - not recorded
+     - not routed
+     - not routed
+     -
+     - clock_tree.rst
+   * - pins, clock tree
+     - RTL of 10106d8, scripts of b25b808
+     - clock tree, repaired
+     - +0.5
+     - 0
+     - 9.7 (both corners)
+     - not routed
+     - not routed
+     -
+     - clock_tree.rst
+   * - pins, global route
+     - as above
+     - global route, repaired
+     - +0.1
+     - 0
+     - 10.0
+     - 0
+     - not routed
+     -
+     - global_route.rst
+   * - pins, detailed route and ECO
+     - as above
+     - final database and GDS
+     - +20.9 (flow's extraction)
+     - 0
+     - +4.9
+     - 0
+     - 0 router markers
+     - 283,491 cells with fill
+     - route.rst

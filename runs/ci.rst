@@ -148,6 +148,29 @@ both ports::
       FAIL  signal ports on exactly one buffer pin: 397, without a port buffer: irq (reaches INVx1_ASAP7_75t_L/Y), scan_in[0] (reaches SDFHx1_ASAP7_75t_L/SI)
     check_floorplan: 78 checks, 1 failed
 
+Port buffers at their pins, and the lowered SRAMs
+-------------------------------------------------
+
+The port buffer check now also fails on a buffer more than 10 um from its pin (centre to
+centre). On the global placement of run ``base`` it failed with exit status 2 on 232
+ports, the farthest 137.9 um away::
+
+      note  farthest port buffer 137.9 um from its pin
+      FAIL  signal ports on exactly one buffer pin within 10.0 um: 232, without a port buffer: frame_in_data[0] (buffer 122.3 um from the pin), ...
+
+The same placement with the port buffers moved by the new step of the flow passed
+(farthest 5.0 um), and so did the placement of run ``pins`` (farthest 4.4 um).
+
+A rehearsal on a clean clone of 262b41d with an empty HOME, while run ``pins`` placed on
+eight threads beside it, failed after 11 minutes 56 seconds, since the floorplan check
+still held the SRAMs to the band's old depth::
+
+      FAIL  u_frame_store/u_frame1/u_ram is in the north band
+      FAIL  u_weight_buffer/u_weight1/u_ram is in the north band
+
+The check now allows the row pitch between the stacked SRAMs. The next rehearsal, on
+b25b808 under the same load, passed in 894 seconds (exit status 0).
+
 Not checked
 -----------
 

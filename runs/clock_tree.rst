@@ -443,3 +443,29 @@ Run ``leaf`` built the tree with timing repair (``make cts``, 5.6 minutes on 8 t
 The clock-pin slew at TT is from a timing of the same database with the TT libraries
 (largest 19.0 ps, at ``u_row_feed/hold_word[95]``). The extracted figures of the sign-off
 run, and the port-register skew, are in the run's sign-off record.
+
+Enable nets of the gate copies, run pins
+----------------------------------------
+
+The first attempt of run ``pins`` (scripts of 262b41d) left setup at -52.7 ps after the
+tree, where run ``leaf`` had ended at +0.9 ps. Its worst path ended on the enable of a gate
+copy in lane 2 (``u_lane_gate/u_icg_split39/ENA``), driven by an OAI21x1 that had 51 loads::
+
+        51   94.3  993.4  300.6  979.7 ^ u_gate_unit/g_lane[2].u_lane/_4642_/Y (OAI21x1_ASAP7_75t_SL)
+                     1114.7  192.2 1172.0 ^ u_gate_unit/g_lane[2].u_lane/u_lane_gate/u_icg_split39/ENA (ICGx8DC_ASAP7_75t_SL)
+                                    -64.9   slack (VIOLATED)
+
+``pre_cts.tcl`` gives each copy of a clock gate the original's enable net. The placement's
+repair saw that net with one load; after the split it reaches every copy across the SRAM
+band, and the flow runs no slew repair after the tree. Timing repair alone worked on it
+for 1,236 iterations and stopped at -52.7 ps (``RSZ-0062``). The attempt was stopped at
+global route.
+
+``post_cts.tcl`` now runs the resizer's slew and capacitance repair once the tree is
+built, ahead of timing repair. On the first attempt's tree it brought the worst slack from
+-64.9 to -30.1 ps, on ``frame_in_valid`` into the frame loader, with the port buffer now at
+its pin. In the second attempt (scripts of b25b808) it buffered 13 nets with 85 buffers,
+and timing repair then reached +0.4 ps of setup and 10.0 ps of hold (+0.5 ps and 9.7 ps
+after legalization), with 2,022 hold buffers. The tree's balancing pass added 184 delay
+buffers on early leaves and left no leaf more than 35 ps late, and ``axi_clk`` came within
+0.1 ps of the ``clk`` mean after three delay buffers.

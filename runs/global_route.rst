@@ -171,3 +171,18 @@ clock gates. A gate-lane gate's enable now reaches more than 100 copies through 
 AO21x2 that synthesis sized for one pin (353 ps of slew at SS), and repair buffered them.
 The extra cells are the 766 gate copies, 584 leaf buffers, 275 pads and 131 test-enable
 leaves of the new leaf level, and the hold buffers of the tree step.
+
+Run pins
+--------
+
+The global route of run ``pins`` (scripts of b25b808) had no overflow in its first pass
+and the same use of the layers as run ``leaf``, M2 the most at 36.9%::
+
+    M2              963447        355500           36.90%             0 /  0 /  0
+    M3             1252879        409934           32.72%             0 /  0 /  0
+    M4              994006        178645           17.97%             0 /  0 /  0
+    Total          5708096       1115296           19.54%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 854292 um
+
+Its repair reached +0.07 ps of setup and 10.0 ps of hold at the flow's two corners, with
+130 hold buffers, and the stage took 12 minutes 15 seconds on 8 threads.

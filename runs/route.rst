@@ -1,6 +1,56 @@
 Detailed route, ECO and final database
 ======================================
 
+Run pins
+--------
+
+Run ``pins`` (RTL of 10106d8, scripts of b25b808) is the first run of ``make signoff``
+from a clean checkout with an empty build folder, started at 17:46. Its SRAM columns have
+one row pitch (2.16 um) between the stacked SRAMs, and its port buffers stand at their
+pins.
+
+The detailed route took 55 minutes 26 seconds on 12 threads and 43.7 GB. Its first pass
+left 45,857 markers, and the fifth pass none. The two M4 spacing markers of runs ``base``
+and ``leaf`` at the joints of the stacked SRAMs are gone::
+
+    [INFO DRT-0199]   Number of violations = 45857.
+    [INFO DRT-0199]   Number of violations = 8340.
+    [INFO DRT-0199]   Number of violations = 6593.
+    [INFO DRT-0199]   Number of violations = 315.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The signal wires are 653,369 um long, with 1,252,567 vias.
+
+The ECO stage's timing session, with the margins of 20 ps of setup and 5 ps of hold,
+swapped 521 cells to SLVT in one round and put 25 delay cells (20 HB1xp67, 4 HB2xp67, one
+HB3xp67) in front of the loads under 5 ps of hold, each checked against its setup::
+
+    eco: round 1, setup -14.3 ps, hold 0.5 ps, 0 cells swapped
+    eco: round 2, setup 20.9 ps, hold 0.5 ps, 521 cells swapped
+    eco: hold round 2, setup 20.9 ps, hold 5.2 ps, 25 cells inserted
+
+The first apply session stopped after 12 minutes on a pin without an access point, on a
+net that no delay cell touched, as the sign-off notes describe::
+
+    [ERROR DRT-1231] Pin u_mac_array/g_row\[3\].g_column\[3\].u_cell/accumulator\[4\]$_DFF_P_/SE does not have access point
+    [ERROR FLW-0058] eco: DRT-1231 on scan_en_tree_leaf_net_351, listed for attempt 2
+
+The second attempt removed that net's wires as well and routed 51 nets again. Its router
+left 200 markers after the first pass and none after the fourth, within the limit of
+five passes, and the stage found no marker beyond those of the routed database (none)::
+
+    eco: 0 router markers after the ECO, 0 before
+
+The stage took 45 minutes in all, 30 of them in the second attempt, and the final
+report, which now reads the block's constraints and the SPEF for each corner, gave the
+same slacks as the apply session: +20.89 ps of setup and +4.91 ps of hold over both
+corners.
+
+
+Run base
+--------
+
 Run ``base`` was routed from its global route (see the global route record) with the
 flow's detailed router on 12 threads, then filled, passed through the ECO stage and written
 out as the final database and GDS::

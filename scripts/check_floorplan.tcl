@@ -487,9 +487,16 @@ foreach clock {clk axi_clk} {
   }
 }
 
+# A chain passes a buffer, or one of the ECO stage's hold delay cells (HB*), which are
+# buffers too: in run pins the ECO put six of them in front of scan inputs.
+proc chain_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB*xp67_* $master]}]
+}
+
 proc next_net {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [chain_buffer [$iterm getInst]]} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
@@ -497,12 +504,13 @@ proc next_net {net} {
 }
 
 # The nets that a net reaches through buffers
-# Port buffers sit on the chains from placement on, and hold buffers after the tree.
+# Port buffers sit on the chains from placement on, hold buffers after the tree, and
+# delay cells after the ECO.
 proc buffered_nets {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [chain_buffer [$iterm getInst]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }
