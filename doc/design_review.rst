@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Straps over the whole bounding box cross the frame DMA's notch.
      - serious
      - Straps, rows and taps are clipped to the L.
-     - Floorplan check in CI (nothing in the notch), ``make check-pins`` on the final database of run ``base`` (no cell, row, strap, via or pin in the notch), and the sign-off routing check (no wire outside the L); the LEF is not yet written, so its check is open
+     - Floorplan check in CI (nothing in the notch), ``make check-pins`` on the final database of run ``pins`` (no cell, row, strap, via or pin in the notch), the sign-off routing check (no wire outside the L), and the LEF check of ``make views`` on run ``pins`` (no pin or obstruction in the notch; the kit has no OVERLAP layer, so two obstruction rectangles give the L)
    * - R10
      - Results draining one row a cycle with the skew collide in one drain register.
      - serious

@@ -216,3 +216,13 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers
      - 283,491 cells with fill
      - route.rst
+   * - pins, full sign-off
+     - flow of b25b808, views and pending of d002d0b
+     - SIGNOFF OPEN (first verdict SIGNOFF FAIL, see the record)
+     - +20.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 router markers, 1 deck marker
+     - 117,977 placed cells
+     - signoff.rst

@@ -126,3 +126,42 @@ two of them failed first on faults of their own:
 
 ``check-clock`` times the tree with placement parasitics and clock wires estimated on M5,
 so its figures on the final database equal those after the tree.
+
+Run pins
+--------
+
+``make signoff`` ran the block's checks on the final database of run ``pins`` (b25b808).
+All passed but ``check-pins``, which traced seven of the sixteen scan chains only part of
+the way::
+
+      FAIL  chain 0: 0 flip-flops on , reaches scan_out: 0, ends on
+      FAIL  chain 3: 157 flip-flops on clk, reaches scan_out: 0, ends on u_row_feed/record_queue\[25\]$_DFFE_PP_
+      FAIL  flip-flops on chains: 8591 of 16111
+    check_floorplan: 79 checks, 8 failed
+
+The ECO stage had put HB delay cells in front of six scan inputs (and the apply session
+had rerouted the nets around them), and the tracer followed only cells named BUF*. The
+scan shift simulation of the same netlist shifted 39,313 bits on all 16 chains without an
+error. The tracer now passes HB*xp67 cells as well (d002d0b), and ``make check-pins`` on
+the same database passes all 79 checks, 16,111 flip-flops on the chains. The full run has
+not been repeated with the new tracer.
+
+.. list-table:: Block checks on the final database of run pins
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-xprop``, ``check-chain``
+     - pass
+   * - ``check-scan``
+     - passes, 16 chains, 16,111 flip-flops, 39,313 bits
+   * - ``check-utilization``
+     - passes, 53.7% at the floorplan, 54.7% after routing
+   * - ``check-vt``
+     - passes, 2.34% of 117,668 cells SLVT
+   * - ``check-clock``
+     - passes: clk mean 293.7 ps, largest 324.9 ps, skew 52.1 ps
+   * - ``check-pins``
+     - fails in the run as above; passes with the new tracer (farthest port buffer 4.7 um from its pin)
+   * - ``check-model``, ``check-pair``
+     - pass (the hand-off views record)

@@ -469,3 +469,9 @@ and timing repair then reached +0.4 ps of setup and 10.0 ps of hold (+0.5 ps and
 after legalization), with 2,022 hold buffers. The tree's balancing pass added 184 delay
 buffers on early leaves and left no leaf more than 35 ps late, and ``axi_clk`` came within
 0.1 ps of the ``clk`` mean after three delay buffers.
+
+On the final database, ``make check-clock`` at SS gave a ``clk`` mean of 293.7 ps, a
+largest insertion of 324.9 ps (``u_state_store/u_state1/u_ram/clk``) and 52.1 ps of skew,
+and an ``axi_clk`` mean 0.9 ps above the ``clk`` mean. The sign-off run, extracted, gave a
+mean of 253.8 ps, 39.5 ps of skew, 26.5 ps of clock-pin slew at TT and 21.9 ps of
+port-register skew (the sign-off record).

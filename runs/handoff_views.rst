@@ -1,5 +1,43 @@
-Hand-off views of run leaf
-==========================
+Hand-off views
+==============
+
+Run pins
+--------
+
+``make signoff`` on run ``pins`` (RTL of 10106d8, scripts of b25b808) built the views from
+its final database in 14 minutes, four sessions side by side on four threads each (one
+session for each corner's model and SPEF, one for the LEF, netlist and pin order, and
+one for each mode's constraints), and ran ``make check-model`` and ``make check-pair``
+on them among the block's checks. The views under views/ are these (d002d0b). The
+sign-off run that followed held the committed copies to the built ones (``rebuilt``,
+7 of 7 items passed).
+
+With every port buffer within 5 um of its pin, the model error check passes at every
+corner::
+
+    1362 arcs compared, worst weight_out_data[29] clk early_rise: -0.253 ps (limit 5.0 ps)
+    1362 arcs compared, worst weight_in_data[32] clk hold_fall: +0.186 ps (limit 5.0 ps)
+    1362 arcs compared, worst state_out_ready clk hold_rise: +0.131 ps (limit 5.0 ps)
+    check-model: all corners passed
+
+The pair check passes at 45 ps between the engines' clock pins. Its worst slacks are
++415.5 ps of setup at SS (``weight_in_data[13]``, west engine later), +112.5 ps of hold at
+SS (``weight_in_data[49]``, east engine later) and +38.4 ps of hold at FF
+(``weight_in_data[57]``, east engine later); the stall hop keeps +43.1 ps of hold at FF::
+
+    ok    west to east hold, clk_east later: worst slack 38.4 ps at east/weight_in_data[57] (66 endpoints)
+    ok    east to west hold, clk_west later: worst slack 43.1 ps at west/stall_in (1 endpoints)
+    check-pair: both corners passed
+
+The LEF check found nothing in the notch::
+
+    views: LEF check passed, nothing in the notch
+
+Built and not committed: dewberry_gru.gds, dewberry_gru.v and dewberry_gru_ss.spef,
+_tt.spef and _ff.spef under build/views.
+
+Run leaf
+--------
 
 ``make views`` wrote the views from a copy of the final database of run ``leaf`` (scripts of cabb12c), with extracted parasitics, in 42 minutes on 4 threads: one session for each corner's model and SPEF, one for the LEF, netlist and pin order, and one for each mode's constraints. ``make check-model`` and ``make check-pair`` then ran on them. The views under views/ are these.
 

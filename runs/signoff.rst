@@ -1,6 +1,128 @@
 Sign-off
 ========
 
+Run pins
+--------
+
+Run ``pins`` is the first ``make signoff`` from a clean checkout (b25b808) with an empty
+build folder linked under /var/cache, eight threads for the flow and twelve for detailed
+routing. It ran from 17:46 to 20:52: synthesis, floorplan, placement, tree, global and
+detailed route, ECO, final database and GDS, the views, the sign-off command and the
+block's checks. Its sign-off ended in SIGNOFF FAIL with 25 checks passed::
+
+    SIGNOFF FAIL dewberry_gru (not signed off): 25 passed; failed: routing, drc, slack, electrical, rebuilt; not applicable: frozen, antenna, levels, faults
+
+``routing`` and ``slack`` failed only because nothing failed any more under their pending
+rows (the two M4 markers and the hold miss of run ``leaf``), and ``rebuilt`` because the
+committed views were still those of run ``leaf``. The block's checks failed only in
+``check-pins``, whose chain tracer stopped at the ECO's delay cells (the block checks
+record); the scan shift simulation of the same netlist passed.
+
+The views were committed, the two rows dropped and the two new misses listed
+(d002d0b), and the sign-off command ran again on the same database::
+
+    signoff run signoff/dewberry_gru.toml --record
+    SIGNOFF OPEN dewberry_gru (not signed off): 27 passed; open: drc, electrical; not applicable: frozen, antenna, levels, faults, record
+
+It took 28 minutes beside a CI rehearsal. Two misses are open:
+
+- ``electrical``: slew over 0.32 ns on three nets::
+
+      fail slew/func/SS: 36 pins over; worst u_gate_unit/g_lane[3].u_lane/_4358_/A1 0.3381 ns (at most 0.32), ...
+      fail slew/func/TT: 14 pins over; worst u_column_feed/_05791_/A 0.3285 ns (at most 0.32), ...
+      fail slew/func/FF: 39 pins over; worst u_column_feed/_05791_/A 0.3446 ns (at most 0.32), ...
+
+  The drivers are an INVx1 with 17 loads in gate lane 3 (``_4249_``), the AND2x2 with 23
+  loads that drives the gate-copy enables of ``g_queue[0]`` (``_09969_``), and the BUFx10
+  ``u_column_feed/place9954`` with 77 loads. The flow's own timing of the final database
+  gives the same slews (0.3446 ns at FF on ``_05791_/A``), so the miss is in the flow's
+  repair, which works on estimated wires with no slew margin, and in the ECO stage, which
+  does not look at slew. An experiment on the final database swapped the three drivers to
+  SLVT: the worst pin moved only from 0.3446 to 0.3422 ns, since the wire dominates. The
+  fix needs the nets buffered, either by the flow's repair with a slew margin or by an
+  ECO that inserts buffers and routes them, and has not yet been made.
+
+- ``drc``: one marker of a rule that stock blocks never break, in the 110 of 550 windows
+  that the deck samples::
+
+      fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (146.23, 80.83) in dewberry_gru; stock blocks have none
+
+  The router's checker found no marker, and no ECO cell lies within 50 um. It has not yet
+  been diagnosed.
+
+.. list-table:: Worst slack, extracted parasitics, 5% OCV (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +20.9
+     - +18.6
+   * - func
+     - TT
+     - +160.0
+     - +10.3
+   * - func
+     - FF
+     - +210.2
+     - +4.9
+   * - shift
+     - SS
+     - +341.6
+     - +18.6
+   * - shift
+     - TT
+     - +375.2
+     - +10.3
+   * - shift
+     - FF
+     - +392.3
+     - +4.9
+
+The worst path of each mode and corner is in runs/worst_paths.txt: setup at SS in
+``func`` from a MAC cell's weight register to the next row's product register, hold at
+FF into the weight buffer's SRAM from the weight chain.
+
+.. list-table:: Main figures, run leaf against run pins
+   :header-rows: 1
+
+   * - Figure
+     - Run ``leaf``
+     - Run ``pins``
+   * - Mean clk arrival at SS, skew (ps)
+     - 253.0, 43.7
+     - 253.8, 39.5
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 25.4
+     - 26.5
+   * - Port-register skew (ps, limit 44.4)
+     - 22.3
+     - 21.9
+   * - ``cell_area_um2``
+     - 16,818.1
+     - 16,795.4
+   * - Placed cells
+     - 118,337
+     - 117,977
+   * - Signal wire length (um)
+     - 656,241
+     - 653,382
+   * - Power at TT, workload activity (mW)
+     - 96.0, clock 21.2
+     - 95.8, clock 20.8
+   * - Static IR drop
+     - 0.96% (6.7 mV)
+     - 0.84% (5.9 mV)
+   * - Setup at SS, func (ps)
+     - +5.3
+     - +20.9
+   * - Hold at FF (ps)
+     - -0.024
+     - +4.9
+
 Run leaf
 --------
 

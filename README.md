@@ -4,60 +4,62 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 ![Final layout](runs/final.png)
 
-*Final layout of run `leaf` (RTL of 10106d8, flow scripts of ab87e7b): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
+*Final layout of run `pins` (RTL of 10106d8, flow scripts of b25b808): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-The block is **not signed off**. The sign-off of run `leaf` ended in SIGNOFF FAIL with two misses left open: two M4 spacing markers where the stacked SRAM pairs meet, and hold at FF short by 0.024 ps on the `stall_in` port path. The clock tree, the port buffers and the slew now meet every limit, DRC and LVS pass, and the block's own checks all pass. Run `leaf` was built stage by stage with the Makefile's targets in one build folder; `make signoff` has not yet run end to end from a clean checkout. Every miss stands in signoff/pending (runs/signoff.rst). The RTL is frozen (specification, RTL freeze).
+**Release 1.0** (tag `v1.0`: the flow of b25b808, and the views and sign-off record of d002d0b, run `pins`). The block is **not signed off**: `make signoff` from a clean checkout (run `pins`) ends in **SIGNOFF OPEN**, with 27 checks passed and two misses open, each listed in signoff/pending with its figure: 36 pins at SS and 39 at FF over the 0.32 ns slew limit (worst 0.3446 ns), and one V1 corner-spacing marker of the deck. Setup and hold are met in both modes at every corner, the clock tree, routing, LVS, IR drop and power pass, and the block's own checks and the hand-off checks all pass. The hand-off views in views/ were built from run `pins` and match its database (sign-off `rebuilt`). The RTL is frozen (specification, RTL freeze).
 
 ## Targets
 
-Figures are from run `leaf` (flow scripts of ab87e7b, sign-off run recorded in runs/signoff.csv at dcb1c5c) unless the row says otherwise.
+Figures are from run `pins`: the flow and views of `make signoff` on a clean checkout of b25b808 with an empty build folder, and the sign-off run recorded in runs/signoff.csv on d002d0b (the same database, with the views committed), unless the row says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | bench `workload` in CI, 10106d8 |
-| Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | sign-off bench and gatesim, `leaf`, ab87e7b |
-| Core clock at SS | 888.9 ps | setup +5.3 ps at SS, +164.9 ps at TT, +230.5 ps at FF (func); shift +350.8 ps and more | full sign-off, `leaf`, ab87e7b |
-| Hold, every corner | met | +18.1 ps at SS, +9.8 ps at TT, -0.024 ps at FF on `stall_in` to `u_weight_chain/stall_east` (missed) | full sign-off, `leaf`, ab87e7b |
-| Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, `leaf`, ab87e7b |
-| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes | full sign-off, `leaf`, ab87e7b |
-| Starting utilization | 54% | 53.7% on the L, with the hold-buffer allowance; 54.8% after routing | `make check-utilization`, `leaf`, ab87e7b |
-| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 295.3 ps, largest 321.4 ps, skew 47.6 ps; axi_clk: mean 296.7 ps, skew 4.8 ps. Sign-off, extracted: clk mean 253.0 ps, skew 43.7 ps | `make check-clock` and full sign-off, `leaf`, ab87e7b |
-| Clock-pin slew, port-register skew | at most 60 ps at TT, 44.4 ps | 25.4 ps, 22.3 ps | full sign-off, `leaf`, ab87e7b |
-| SLVT share | at most 28% of cells | 2.06% of 118,028 cells | `make check-vt`, `leaf`, ab87e7b |
-| Static IR drop | within 3% per rail | 0.96% (6.7 mV) at 96.0 mW, with the specification's SRAM powers | full sign-off, `leaf`, ab87e7b |
-| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,111 flip-flops, 39,313 bits shifted without error | `make check-scan` on the final netlist, `leaf`, ab87e7b |
-| Liberty models, pair check | within 5 ps, two instances meet | not yet run on this database | |
-| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size) | 119,259 at synthesis, 118,337 placed after routing | sign-off `synth_cells`, `leaf`, ab87e7b |
-| Outline | `die_area_um2` at most 51,743 | 51,742.7 | full sign-off, `leaf`, ab87e7b |
+| Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | sign-off bench, `pins`, d002d0b |
+| Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | sign-off bench and gatesim, `pins`, d002d0b |
+| Core clock at SS | 888.9 ps | setup +20.9 ps at SS, +160.0 ps at TT, +210.2 ps at FF (func); shift +341.6, +375.2, +392.3 ps | full sign-off, `pins`, d002d0b |
+| Hold, every corner | met | +18.6 ps at SS, +10.3 ps at TT, +4.9 ps at FF, in both modes | full sign-off, `pins`, d002d0b |
+| Slew | at most 0.32 ns | missed: 36 pins at SS (0.3381 ns), 14 at TT, 39 at FF (0.3446 ns) on three nets | full sign-off, `pins`, d002d0b |
+| Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, `pins`, b25b808 |
+| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes | full sign-off, `pins`, d002d0b |
+| Starting utilization | 54% | 53.7% on the L, with the hold-buffer allowance; 54.7% after routing | `make check-utilization`, `pins`, b25b808 |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 293.7 ps, largest 324.9 ps, skew 52.1 ps; axi_clk: mean 294.6 ps, skew 5.0 ps. Sign-off, extracted: clk mean 253.8 ps, skew 39.5 ps | `make check-clock` and full sign-off, `pins` |
+| Clock-pin slew, port-register skew | at most 60 ps at TT, 44.4 ps | 26.5 ps, 21.9 ps | full sign-off, `pins`, d002d0b |
+| SLVT share | at most 28% of cells | 2.34% of 117,668 cells | `make check-vt`, `pins`, b25b808 |
+| Static IR drop | within 3% per rail | 0.84% (5.9 mV) at 95.8 mW, with the specification's SRAM powers | full sign-off, `pins`, d002d0b |
+| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,111 flip-flops, 39,313 bits shifted without error | `make check-scan` on the final netlist, `pins`, b25b808 |
+| Liberty models | within 5 ps of the block | worst arc 0.253 ps at SS, 0.186 ps at TT, 0.131 ps at FF (1,362 arcs each) | `make check-model`, `pins`, b25b808 |
+| Pair check | two abutted engines meet | setup +415.5 ps at SS; hold +112.5 ps at SS, +38.4 ps at FF, with 45 ps between the clock pins | `make check-pair`, `pins`, b25b808 |
+| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size) | 119,259 at synthesis, 117,977 placed after routing | sign-off `synth_cells`, `pins`, d002d0b |
+| Outline | `die_area_um2` at most 51,743 | 51,742.7 | full sign-off, `pins`, d002d0b |
 
 The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2. Sign-off reports the bounding box as `die_area_um2`.
 
 ## Closed
 
-- Specification, interface and review table (doc/), with the second reading's cases C1 to C5 settled in the specification, and the measured cell count derived in the specification (Size).
+- Specification, interface and review table (doc/), with the second reading's cases C1 to C5 settled in the specification, the measured cell count derived in the specification (Size), and the test or run that covers each review case.
 - Bit-exact reference model with its self-test, activation tables and test-case generator (model/, tests/).
 - Full RTL at C = 4 (rtl/), frozen at 10106d8. Unit benches of the datapath and of the frame, state and AXI units (tests/unit/), and the top-level testbench of eleven runs (tb/).
-- Mutants: 29 of 30 and 18 of 20 are caught (bars 26 and 14). The three survivors left cannot be seen at the ports (tb/README.rst). Coverage is 98.98% of lines and 97.52% of branches (bar 90%), and runs in CI.
-- The flow from RTL to GDS with the designed L floorplan, scan flip-flops on 16 chains, a port buffer on every port, buffered trees for `scan_en` and `test_mode`, a leaf-level clock tree (runs/clock_tree.rst), global and detailed routing on M1 to M7, an ECO stage on the routed database that swaps threshold voltage for setup and inserts delay cells for hold, and the final database (runs/route.rst).
-- The clock tree: every register and SRAM clock pin one leaf stage below the tree, within the insertion, skew, clock-pin slew and port-skew limits (runs/clock_tree.rst, runs/signoff.rst).
-- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers and the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass on run `leaf`'s final database.
-- CI installs missing Debian and Python packages and took 15 minutes on a clean clone with an empty HOME under load (runs/ci.rst).
+- Mutants: 29 of 30 and 18 of 20 are caught (bars 26 and 14). The three survivors left cannot be seen at the ports (tb/README.rst). Coverage is 99.92% of lines and 98.28% of branches (bar 90%), and runs in CI.
+- The flow from RTL to GDS in one `make signoff`: the designed L floorplan with one row pitch between stacked SRAMs, scan flip-flops on 16 chains, a port buffer at every port's pin, buffered trees for `scan_en` and `test_mode`, a leaf-level clock tree with slew repair after it (runs/clock_tree.rst), global and detailed routing on M1 to M7 with no router marker, an ECO stage on the routed database that swaps threshold voltage for setup and inserts delay cells for hold, routed incrementally (runs/route.rst), and the final database.
+- Timing: setup and hold met in `func` and `shift` at SS, TT and FF with extracted parasitics and 5% OCV, with 20.9 ps of setup at SS (runs/signoff.rst, runs/worst_paths.txt).
+- The clock tree: every register and SRAM clock pin one leaf stage below the tree, within the insertion, skew, clock-pin slew and port-skew limits.
+- Routing: the two M4 markers of runs `base` and `leaf` are gone with the gap between stacked SRAMs; the router and the ECO left no marker, and sign-off's routing check passes.
+- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass on run `pins`'s final database; `check-pins` passed there after its chain tracer learned the ECO's delay cells (below).
+- Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
+- CI installs missing Debian and Python packages and passed on a clean clone of d002d0b with an empty HOME in 19 minutes, under the load of a sign-off run (runs/ci.rst).
 
 ## Open
 
 | Item | State |
 |---|---|
-| Routing markers | two M4 spacing markers where the lowest pin wire of the upper SRAM of a stacked pair passes the lower SRAM's obstruction (`u_frame0`, `u_weight0`); the gap between stacked SRAMs is set by the floorplan and is not yet widened |
-| Hold | -0.024 ps at FF on `stall_in`; the ECO stage held hold to 0 ps on its own timing, which read this path 2.3 ps high, and now keeps 5 ps |
-| Setup margin | +5.3 ps at SS against the +16.8 ps of run `base`, since the ECO stage stopped at its 5 ps margin; it now keeps 20 ps |
-| ECO with the new margins | its timing session reached +20.3 ps of setup with 684 swaps and 5.3 ps of hold with two delay cells, one on `stall_east`, but its detailed route took 8 minutes a pass over the whole block and was stopped in its second pass for time (runs/route.rst). The stage now limits the router to 5 passes, not yet run |
-| Full run | `make signoff` has not yet run end to end from a clean checkout with the current scripts |
-| ECO hold insertion | proven on the flow's small example design only; on run `leaf` it had nothing to insert. Its marker comparison now reads the router's reports, since the router's checker needs 49 GB on this block, and that comparison has not yet been seen to fail |
+| Slew | 36 pins at SS over 0.32 ns (worst 0.3381 ns, the 17 loads of an INVx1 in gate lane 3 and four gate-copy enables), 14 at TT and 39 at FF (worst 0.3446 ns, the 77 loads of the BUFx10 `u_column_feed/place9954`). The flow repairs slew on estimated wires with no margin, and the ECO stage does not repair slew. Swapping the three drivers to SLVT on the final database moved the worst pin only from 0.3446 to 0.3422 ns, since the wire dominates, so the fix needs buffering or a slew margin in the flow's repair, which reruns the flow |
+| Deck marker | one V1.S.2 corner-to-corner marker at (146.23, 80.83) um in the 110 of 550 windows that the deck samples; the router's checker finds none. Not yet diagnosed |
+| `check-pins` in the full run | failed in run `pins`'s `make signoff` because its chain tracer stopped at the ECO's HB delay cells on six scan inputs (seven chains); the same netlist shifted without error in `check-scan`. The tracer now passes HB cells, and `make check-pins` on the same database passes; the full run has not been repeated with it |
+| ECO marker comparison | compared 0 markers after the ECO with 0 before on run `pins`; not yet seen to fail |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
-| Clock power | 21.2 mW of 96.0 mW, twice run `base`'s 10.7 mW, from the ICGx8DC gate copies and leaf buffers that hold the clock-pin slew down |
+| Clock power | 20.8 mW of 95.8 mW, twice run `base`'s 10.7 mW, from the ICGx8DC gate copies and leaf buffers that hold the clock-pin slew down |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
-| Hand-off views | LEF, Liberty (SS, TT, FF), SPEF, SDC and the model and pair checks not yet landed |
 
 ## Using it
 
@@ -67,6 +69,6 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database. `make signoff` rebuilds every stage whose inputs changed down to the GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then runs the sign-off command and the block's own checks. On run `leaf` the stages took about 2 hours on this machine (synthesis to placement 12 minutes, clock tree 6, global route 10, detailed route 56 at 12 threads, ECO and final database 5) and the sign-off run 28 minutes, so it runs outside CI.
+It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database. `make signoff` rebuilds every stage whose inputs changed down to the GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then runs the sign-off command and the block's own checks. On run `pins` it took 3 hours 6 minutes on this machine from an empty build folder (synthesis 4.5 minutes, floorplan 1, placement 10, clock tree 7, global route 12, detailed route 56 at 12 threads, ECO 45, final database and GDS 5, views 14, sign-off 22, block and hand-off checks 10), so it runs outside CI.
 
 The documents are in doc/: the specification (plan.rst), the interface (interface.rst), the activation tables (tables.rst) and the review table (design_review.rst). Run records are in runs/.
