@@ -175,3 +175,17 @@ again, but its detailed route worked over the whole block, about 8 minutes and 4
 pass, and left 16 markers after the first pass. It was stopped in its second pass to keep
 the session's time, so this ECO has no database and no sign-off. The stage now limits the
 router to ``ECO_ROUTE_END_ITERATION`` (5) passes, which has not yet run.
+
+ECO marker comparison seen to fail
+----------------------------------
+
+The ECO stage compares the markers of its own detailed route with those of the routed
+database and stops when it adds more than ``ECO_NEW_MARKERS``. To see it fail, the apply
+session ran again on a copy of run ``pins``'s ECO inputs (scratch variant, attempt 2 with
+the listed net) with an allowance of -1 marker, which no route can meet. It routed as
+before, to no marker after the fifth pass, and then stopped with exit status 2 and wrote
+no database::
+
+    make ... run RUN_SCRIPT=flow/scripts/eco_apply.tcl ECO_NEW_MARKERS=-1
+    eco: 0 router markers after the ECO, 0 before
+    [ERROR FLW-0056] eco: the ECO added 0 routing markers

@@ -45,6 +45,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - The clock tree: every register and SRAM clock pin one leaf stage below the tree, within the insertion, skew, clock-pin slew and port-skew limits.
 - Routing: the two M4 markers of runs `base` and `leaf` are gone with the gap between stacked SRAMs; the router and the ECO left no marker, and sign-off's routing check passes.
 - The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass on run `pins`'s final database; `check-pins` passed there after its chain tracer learned the ECO's delay cells (below).
+- The ECO stage's marker comparison: 0 markers after the ECO against 0 before on run `pins`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
 - CI installs missing Debian and Python packages and passed on a clean clone of d002d0b with an empty HOME in 19 minutes, under the load of a sign-off run (runs/ci.rst).
 
@@ -55,7 +56,6 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Slew | 36 pins at SS over 0.32 ns (worst 0.3381 ns, the 17 loads of an INVx1 in gate lane 3 and four gate-copy enables), 14 at TT and 39 at FF (worst 0.3446 ns, the 77 loads of the BUFx10 `u_column_feed/place9954`). The flow repairs slew on estimated wires with no margin, and the ECO stage does not repair slew. Swapping the three drivers to SLVT on the final database moved the worst pin only from 0.3446 to 0.3422 ns, since the wire dominates, so the fix needs buffering or a slew margin in the flow's repair, which reruns the flow |
 | Deck marker | one V1.S.2 corner-to-corner marker at (146.23, 80.83) um in the 110 of 550 windows that the deck samples; the router's checker finds none. Not yet diagnosed |
 | `check-pins` in the full run | failed in run `pins`'s `make signoff` because its chain tracer stopped at the ECO's HB delay cells on six scan inputs (seven chains); the same netlist shifted without error in `check-scan`. The tracer now passes HB cells, and `make check-pins` on the same database passes; the full run has not been repeated with it |
-| ECO marker comparison | compared 0 markers after the ECO with 0 before on run `pins`; not yet seen to fail |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
 | Clock power | 20.8 mW of 95.8 mW, twice run `base`'s 10.7 mW, from the ICGx8DC gate copies and leaf buffers that hold the clock-pin slew down |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
