@@ -6,7 +6,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 *Final layout of run `pins` (RTL of 10106d8, flow scripts of b25b808): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-**Release 1.0** (tag `v1.0`: the flow of b25b808, and the views and sign-off record of d002d0b, run `pins`). The block is **not signed off**: `make signoff` from a clean checkout (run `pins`) ends in **SIGNOFF OPEN**, with 27 checks passed and two misses open, each listed in signoff/pending with its figure: 36 pins at SS and 39 at FF over the 0.32 ns slew limit (worst 0.3446 ns), and one V1 corner-spacing marker of the deck. Setup and hold are met in both modes at every corner, the clock tree, routing, LVS, IR drop and power pass, and the block's own checks and the hand-off checks all pass. The hand-off views in views/ were built from run `pins` and match its database (sign-off `rebuilt`). The RTL is frozen (specification, RTL freeze).
+**Release 1.0** (tag `v1.0`: the flow of b25b808, and the views and sign-off record of d002d0b, run `pins`). The block is **not signed off**. `make signoff` from a clean checkout (run `pins`) ended in SIGNOFF FAIL, since the committed views and pending rows were still those of run `leaf`; with the views committed and the pending list brought up to date, the sign-off command on the same database ends in **SIGNOFF OPEN**, with 27 checks passed and two misses open, each listed in signoff/pending with its figure: 36 pins at SS and 39 at FF over the 0.32 ns slew limit (worst 0.3446 ns), and one V1 corner-spacing marker of the deck. Setup and hold are met in both modes at every corner, the clock tree, routing, LVS, IR drop and power pass, and the block's own checks and the hand-off checks pass on its final database (`check-pins` after a fix to its chain tracer, see Open). The hand-off views in views/ were built from run `pins` and match its database (sign-off `rebuilt`). The RTL is frozen (specification, RTL freeze).
 
 ## Targets
 
@@ -56,6 +56,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Slew | 36 pins at SS over 0.32 ns (worst 0.3381 ns, the 17 loads of an INVx1 in gate lane 3 and four gate-copy enables), 14 at TT and 39 at FF (worst 0.3446 ns, the 77 loads of the BUFx10 `u_column_feed/place9954`). The flow repairs slew on estimated wires with no margin, and the ECO stage does not repair slew. Swapping the three drivers to SLVT on the final database moved the worst pin only from 0.3446 to 0.3422 ns, since the wire dominates, so the fix needs buffering or a slew margin in the flow's repair, which reruns the flow |
 | Deck marker | one V1.S.2 corner-to-corner marker at (146.23, 80.83) um in the 110 of 550 windows that the deck samples; the router's checker finds none. Not yet diagnosed |
 | `check-pins` in the full run | failed in run `pins`'s `make signoff` because its chain tracer stopped at the ECO's HB delay cells on six scan inputs (seven chains); the same netlist shifted without error in `check-scan`. The tracer now passes HB cells, and `make check-pins` on the same database passes; the full run has not been repeated with it |
+| LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
 | Clock power | 20.8 mW of 95.8 mW, twice run `base`'s 10.7 mW, from the ICGx8DC gate copies and leaf buffers that hold the clock-pin slew down |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
