@@ -171,6 +171,10 @@ still held the SRAMs to the band's old depth::
 The check now allows the row pitch between the stacked SRAMs. The next rehearsal, on
 b25b808 under the same load, passed in 894 seconds (exit status 0).
 
+Later rehearsals on clean clones with an empty HOME passed on d002d0b in 19 minutes
+(1,140 s), beside a sign-off run, and on 984a4d8 in 13 minutes 53 seconds (833 s) with
+the machine otherwise idle.
+
 Not checked
 -----------
 

@@ -47,7 +47,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass on run `pins`'s final database; `check-pins` passed there after its chain tracer learned the ECO's delay cells (below).
 - The ECO stage's marker comparison: 0 markers after the ECO against 0 before on run `pins`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
-- CI installs missing Debian and Python packages and passed on a clean clone of d002d0b with an empty HOME in 19 minutes, under the load of a sign-off run (runs/ci.rst).
+- CI installs missing Debian and Python packages and passed on clean clones with an empty HOME: d002d0b in 19 minutes under the load of a sign-off run, and 984a4d8 in 14 minutes with the machine otherwise idle (runs/ci.rst).
 
 ## Open
 
