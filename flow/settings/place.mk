@@ -13,3 +13,8 @@ export TEST_TREE_LEAF_FANOUT  = 32
 export TEST_TREE_UPPER_FANOUT = 12
 export TEST_TREE_SPAN         = 30
 export PORT_BUFFER_SPAN       = 5
+
+# Slew margin of every repair_design (placement, clock tree, global route), in percent
+# of the 320 ps limit. Run pins met the limit on estimated wires and missed it by up to
+# 7.7% once extracted: 36 pins at SS and 39 at FF on three wire-dominated nets.
+export SLEW_MARGIN            = 20
