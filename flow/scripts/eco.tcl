@@ -90,6 +90,14 @@ report_worst_slack -min
 report_tns
 puts "eco: $swapped cells swapped from $from to $to"
 
+# Buffer the nets whose extracted slew is over the target
+# The hold cells come after, since a slew buffer adds delay to its loads.
+source $::env(FLOW_DIR)/scripts/eco_slew.tcl
+set ::eco_slew_buffers [eco_repair_slew]
+report_worst_slack -max
+report_worst_slack -min
+puts "eco: [llength $::eco_slew_buffers] slew buffers inserted"
+
 # Put delay cells in front of failing hold endpoints
 # Each endpoint below the hold margin gets the smallest cell of ECO_HOLD_CELLS that brings
 # it to the margin, or the largest that keeps its setup margin, and later rounds chain
@@ -242,8 +250,11 @@ set changes_file [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl w]
 foreach swap $::eco_swaps {
   puts $changes_file "swap_master $swap"
 }
+foreach buffer $::eco_slew_buffers {
+  puts $changes_file [list slew_buffer {*}$buffer]
+}
 foreach hold $::eco_holds {
   puts $changes_file [list hold_cell {*}$hold]
 }
 close $changes_file
-puts "eco: [llength $::eco_swaps] swaps and [llength $::eco_holds] hold cells written"
+puts "eco: [llength $::eco_swaps] swaps, [llength $::eco_slew_buffers] slew buffers and [llength $::eco_holds] hold cells written"

@@ -19,15 +19,22 @@ set ::hold_cells {}
 proc hold_cell {inst_name term_name master name x y} {
   lappend ::hold_cells [list $inst_name $term_name $master $name $x $y]
 }
+# Collect the slew buffers, which go in ahead of the hold cells, in the order in which
+# the ECO session put them in
+set ::slew_buffers {}
+proc slew_buffer {master name x y loads} {
+  lappend ::slew_buffers [list $master $name $x $y $loads]
+}
 source $::env(RESULTS_DIR)/5_4_eco_changes.tcl
-puts "eco: [llength $::hold_cells] hold cells to insert"
+puts "eco: [llength $::slew_buffers] slew buffers and [llength $::hold_cells] hold cells to insert"
 
 # Apply the swaps alone
 # When the hold cells could not be routed within the router's passes, the stage applies
 # the threshold-voltage swaps alone, which need no routing, so that the run still reaches
 # its sign-off and the hold endpoints show there as misses.
 if {[info exists ::env(ECO_SKIP_HOLD_CELLS)] && $::env(ECO_SKIP_HOLD_CELLS) eq "1"} {
-  puts "eco: WARNING [llength $::hold_cells] hold cells left out, since their route failed; the swaps alone are applied"
+  puts "eco: WARNING [llength $::slew_buffers] slew buffers and [llength $::hold_cells] hold cells left out, since their route failed; the swaps alone are applied"
+  set ::slew_buffers {}
   set ::hold_cells {}
 }
 
@@ -62,29 +69,53 @@ if {[file exists $access_file]} {
   puts "eco: attempt $attempt, [llength $access_nets] nets without pin access in earlier attempts"
 }
 
-if {[llength $::hold_cells] > 0} {
+# Find a load pin named {instance terminal} or {{} port}
+proc eco_load_pin {inst_name term_name name} {
+  set block [ord::get_db_block]
+  if {$inst_name eq {}} {
+    set load [get_ports -quiet $term_name]
+    set db_load [$block findBTerm $term_name]
+  } else {
+    set load [get_pins -quiet $inst_name/$term_name]
+    set db_load NULL
+    set load_inst [$block findInst $inst_name]
+    if {$load_inst ne "NULL"} {
+      set db_load [$load_inst findITerm $term_name]
+    }
+  }
+  if {[llength $load] != 1 || $db_load eq "NULL" || ($inst_name ne {} && [sta::sta_to_db_pin $load] ne $db_load)} {
+    utl::error FLW 52 "eco: no load pin $inst_name/$term_name for $name"
+  }
+  return $load
+}
+
+set ::eco_new_cells [expr {[llength $::slew_buffers] + [llength $::hold_cells]}]
+if {$::eco_new_cells > 0} {
   remove_fillers
   global_route -start_incremental
+  set new_cells {}
+
+  # Insert the slew buffers under the names that the ECO session gave them
+  if {[llength $::slew_buffers] > 0} {
+    unset_dont_use [get_lib_cells [lsort -unique [lmap buffer $::slew_buffers {lindex $buffer 0}]]]
+  }
+  foreach buffer $::slew_buffers {
+    lassign $buffer master name x y loads
+    set pins [lmap load $loads {eco_load_pin {*}$load $name}]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $pins \
+      -buffer_name $name -net_name ${name}_net -location [list $x $y]]]
+    $inst rename $name
+    [[$inst getFirstOutput] getNet] rename ${name}_net
+    dict set new_cells $name $inst
+  }
 
   # Insert the hold cells under the names that the ECO session gave them
-  unset_dont_use [get_lib_cells [lsort -unique [lmap hold $::hold_cells {lindex $hold 2}]]]
-  set new_cells {}
+  if {[llength $::hold_cells] > 0} {
+    unset_dont_use [get_lib_cells [lsort -unique [lmap hold $::hold_cells {lindex $hold 2}]]]
+  }
   foreach hold $::hold_cells {
     lassign $hold inst_name term_name master name x y
-    if {$inst_name eq {}} {
-      set load [get_ports -quiet $term_name]
-      set db_load [$block findBTerm $term_name]
-    } else {
-      set load [get_pins -quiet $inst_name/$term_name]
-      set db_load NULL
-      set load_inst [$block findInst $inst_name]
-      if {$load_inst ne "NULL"} {
-        set db_load [$load_inst findITerm $term_name]
-      }
-    }
-    if {[llength $load] != 1 || $db_load eq "NULL" || ($inst_name ne {} && [sta::sta_to_db_pin $load] ne $db_load)} {
-      utl::error FLW 52 "eco: no load pin $inst_name/$term_name for $name"
-    }
+    set load [eco_load_pin $inst_name $term_name $name]
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $load \
       -buffer_name $name -net_name ${name}_net -location [list $x $y]]]
     $inst rename $name
@@ -117,6 +148,13 @@ if {[llength $::hold_cells] > 0} {
     set moved [expr {max($moved, abs($cell_x / double($dbu) - $x) + abs($cell_y / double($dbu) - $y))}]
   }
   puts [format "eco: hold cells placed at most %.2f um from their loads" $moved]
+  set moved 0.0
+  foreach buffer $::slew_buffers {
+    lassign $buffer master name x y
+    lassign [[dict get $new_cells $name] getLocation] cell_x cell_y
+    set moved [expr {max($moved, abs($cell_x / double($dbu) - $x) + abs($cell_y / double($dbu) - $y))}]
+  }
+  puts [format "eco: slew buffers placed at most %.2f um from their clusters' middles" $moved]
 
   # Remove the wires of every net that a hold cell touches
   set touched {}
@@ -243,7 +281,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Time the written database
 # Extraction changes the database in memory, so it follows the write.
-if {[llength $::hold_cells] > 0} {
+if {$::eco_new_cells > 0} {
   set ::clock_tree_built 1
   read_sdc $::env(DEWBERRY_SDC)
   set_propagated_clock [all_clocks]
@@ -259,4 +297,13 @@ if {[llength $::hold_cells] > 0} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  source $::env(FLOW_DIR)/scripts/eco_slew.tcl
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set violators [eco_slew_parse [eco_slew_report]]
+  set worst 0.0
+  foreach violator $violators {
+    set worst [expr {max($worst, [lindex $violator 1])}]
+  }
+  puts [format "eco: %d pins over the slew target of %s ps after the ECO, worst %.1f ps" \
+    [llength $violators] $::env(ECO_SLEW_LIMIT) $worst]
 }

@@ -11,6 +11,12 @@ export ECO_VT_FROM      = _L
 export ECO_VT_TO        = _SL
 export ECO_ROUNDS       = 6
 
+# Slew repair: a target in ps below the specification's 320 ps, since the new wires are
+# known only after the ECO's route; the buffer; and the most loads that one buffer takes.
+export ECO_SLEW_LIMIT  = 300
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_SL
+export ECO_SLEW_FANOUT = 16
+
 # Delay cells for hold, in order of delay, and the rounds that may chain them. The
 # platform bars the *xp* cells from the flow, so the ECO frees them for itself.
 export ECO_HOLD_CELLS  = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
