@@ -159,7 +159,7 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_VARIANT)
 STAGE_INPUTS_cts    = $(CONSTRAINTS) flow/settings/cts.mk $(wildcard flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
 	flow/scripts/clock_sinks.tcl flow/scripts/scan_order.tcl)
 STAGE_INPUTS_groute = flow/settings/route.mk
-STAGE_INPUTS_eco    = flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_apply.tcl flow/settings/eco.mk
+STAGE_INPUTS_eco    = flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_cuts.tcl flow/scripts/eco_apply.tcl flow/settings/eco.mk
 STAGE_INPUTS_final  = flow/scripts/final_report.tcl
 
 .PHONY: cts groute route eco final

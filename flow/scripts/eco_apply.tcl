@@ -28,6 +28,15 @@ proc slew_buffer {master name x y loads} {
 source $::env(RESULTS_DIR)/5_4_eco_changes.tcl
 puts "eco: [llength $::slew_buffers] slew buffers and [llength $::hold_cells] hold cells to insert"
 
+# Find the V1 conflicts at cell pins on the routed database
+source $::env(FLOW_DIR)/scripts/eco_cuts.tcl
+set cut_spacing [expr {round($::env(ECO_CUT_SPACING) * [$block getDbUnitsPerMicron] / 1000.0)}]
+set ::cut_conflicts [eco_cut_conflicts $cut_spacing]
+foreach conflict $::cut_conflicts {
+  lassign $conflict net_name inst_name cell routed distance
+  puts [format "eco: V1 of %s %.1f nm from the cut of %s" $net_name [expr {$distance * 1000.0 / [$block getDbUnitsPerMicron]}] $inst_name]
+}
+
 # Apply the swaps alone
 # When the hold cells could not be routed within the router's passes, the stage applies
 # the threshold-voltage swaps alone, which need no routing, so that the run still reaches
@@ -36,6 +45,7 @@ if {[info exists ::env(ECO_SKIP_HOLD_CELLS)] && $::env(ECO_SKIP_HOLD_CELLS) eq "
   puts "eco: WARNING [llength $::slew_buffers] slew buffers and [llength $::hold_cells] hold cells left out, since their route failed; the swaps alone are applied"
   set ::slew_buffers {}
   set ::hold_cells {}
+  set ::cut_conflicts {}
 }
 
 # Count the markers in a report of the router's checker
@@ -90,7 +100,8 @@ proc eco_load_pin {inst_name term_name name} {
 }
 
 set ::eco_new_cells [expr {[llength $::slew_buffers] + [llength $::hold_cells]}]
-if {$::eco_new_cells > 0} {
+set ::eco_routed [expr {$::eco_new_cells > 0 || [llength $::cut_conflicts] > 0}]
+if {$::eco_routed} {
   remove_fillers
   global_route -start_incremental
   set new_cells {}
@@ -173,6 +184,24 @@ if {$::eco_new_cells > 0} {
     }
     dict set touched $name $net
   }
+
+  # Block V1 around the cell cuts of the conflicts, and route their nets again
+  set blockages {}
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round($::env(ECO_CUT_CLEARANCE) * $dbu / 1000.0)}]
+  set v1 [[ord::get_db_tech] findLayer V1]
+  foreach conflict $::cut_conflicts {
+    lassign $conflict net_name inst_name cell
+    lassign $cell x1 y1 x2 y2
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 71 "eco: no net $net_name of a V1 conflict"
+    }
+    dict set touched $net_name $net
+    lappend blockages [odb::dbObstruction_create $block $v1 [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+      [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+  }
+
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -245,6 +274,13 @@ if {$::eco_new_cells > 0} {
     utl::error FLW 55 "eco: nets left unrouted"
   }
 
+  # Take the V1 blockages out and look for conflicts again
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set conflicts_after [eco_cut_conflicts $cut_spacing]
+  puts "eco: [llength $conflicts_after] V1 conflicts at cell pins after the ECO, [llength $::cut_conflicts] before"
+
   # Compare the router's markers with those of the routed database
   # The router's own checker needs about 49 GB on this block, more than the machine has,
   # so the counts come from the router's reports: the routed stage's last iteration and
@@ -281,7 +317,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Time the written database
 # Extraction changes the database in memory, so it follows the write.
-if {$::eco_new_cells > 0} {
+if {$::eco_routed} {
   set ::clock_tree_built 1
   read_sdc $::env(DEWBERRY_SDC)
   set_propagated_clock [all_clocks]

@@ -17,6 +17,12 @@ export ECO_SLEW_LIMIT  = 300
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_SL
 export ECO_SLEW_FANOUT = 16
 
+# V1 corner spacing at cell pins, in nm: the deck's 23 nm between corners at M2 line ends,
+# and the blockage around a cell's cut while its conflicting net is routed again, which
+# keeps the router's 18 nm from the blockage at 23 nm from the cut
+export ECO_CUT_SPACING   = 23
+export ECO_CUT_CLEARANCE = 5
+
 # Delay cells for hold, in order of delay, and the rounds that may chain them. The
 # platform bars the *xp* cells from the flow, so the ECO frees them for itself.
 export ECO_HOLD_CELLS  = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
