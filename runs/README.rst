@@ -226,3 +226,53 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers, 1 deck marker
      - 117,977 placed cells
      - signoff.rst
+   * - slew, clock tree
+     - 37cfc9e
+     - clock tree, repaired
+     - +1.1
+     - 0
+     - 9.3 (both corners)
+     - not routed
+     - not routed
+     -
+     - signoff.rst
+   * - slew, global route
+     - as above
+     - global route, repaired
+     - +0.1
+     - 0
+     - 10.0
+     - 0
+     - not routed
+     -
+     - signoff.rst
+   * - slew, detailed route and ECO
+     - as above
+     - final database and GDS
+     - +20.0 (flow's extraction)
+     - 0
+     - +5.3
+     - 0
+     - 0 router markers
+     - 16,780 (cells)
+     - signoff.rst
+   * - slew, full sign-off
+     - flow of 37cfc9e, views and pending of 9ff5d15
+     - SIGNOFF OPEN (first verdict SIGNOFF FAIL, see the record)
+     - +20.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers, 2 deck markers
+     - 117,991 placed cells
+     - signoff.rst
+   * - cuts, ECO and full sign-off
+     - flow of 0aacd4f on run slew's routed database, views and pending of b7d12d2
+     - SIGNOFF PASS (first verdict SIGNOFF FAIL, see the record)
+     - +20.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 117,991 placed cells
+     - signoff.rst

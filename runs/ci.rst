@@ -175,11 +175,16 @@ Later rehearsals on clean clones with an empty HOME passed on d002d0b in 19 minu
 (1,140 s), beside a sign-off run, and on 984a4d8 in 13 minutes 53 seconds (833 s) with
 the machine otherwise idle.
 
+A rehearsal on a clean clone of b7d12d2 (the slew margin of the flow and the ECO's slew
+and V1 steps in) with an empty HOME, beside the sign-off command on run ``cuts``, passed
+in 15 minutes 36 seconds (936 s, exit status 0). Its early sign-off on the placed
+database ended in SIGNOFF PARTIAL with every judged check passing.
+
 Not checked
 -----------
 
 The install step was not run on a machine without the EDA tools, which no registry
 provides, so the Debian packages were installed in a separate root. The run times were
 measured on a shared machine, and a run under the load of detailed routing on twelve
-threads was not timed. The port buffer check has not yet run on a routed or final
-database.
+threads was not timed. The port buffer check has run on the final databases of runs ``slew`` and ``cuts``
+(``check-pins`` in ``make signoff``).

@@ -1,6 +1,21 @@
 Detailed route, ECO and final database
 ======================================
 
+Runs slew and cuts
+------------------
+
+Detailed routing of run ``slew`` took 54.6 minutes at 12 threads and ended with no marker
+after its passes (45,132 at the first, 0 at the last), as in run ``pins``. Its ECO stage
+swapped 537 cells to SLVT, buffered one net whose extracted slew was 311 ps (six BUFx4f
+on its 84 loads) and put 15 hold cells in, all routed in the first attempt with no new
+marker. Setup came to +20.0 ps and hold to +5.3 ps in the stage's own timing, and no pin
+was left over the slew target of 300 ps.
+
+Run ``cuts`` ran the ECO stage again with the search for V1 conflicts at cell pins. It
+found the two pairs that the deck had marked in run ``slew``, routed their two clock leaf
+nets again with the 37 nets of the ECO cells, and left no conflict and no router marker.
+The records of both runs, with the report lines, are in the sign-off record.
+
 Run pins
 --------
 

@@ -1,6 +1,195 @@
 Sign-off
 ========
 
+Run cuts
+--------
+
+Run ``cuts`` is ``make signoff`` on 0aacd4f in the build folder of run ``slew``. The
+stage checksums showed that only the ECO stage's inputs had changed, so it ran the ECO
+stage and everything after it, from 02:03 to 03:25 (1 hour 22 minutes): ECO 34 minutes,
+final database and GDS 4, views 14, sign-off 22 and the block's checks 8. The ECO
+session made the same swaps, slew buffers and hold cells as in run ``slew``, and the
+apply session found and removed the two V1 conflicts::
+
+    eco: 2 V1 corner conflicts at cell pins, on 34234 nets checked
+    eco: V1 of clknet_leaf_206_clk_root 18.4 nm from the cut of u_column_feed/g_desc\[1\].u_fields_gate/u_icg_split5
+    eco: V1 of clknet_leaf_75_clk_root 20.6 nm from the cut of u_gate_unit/g_store\[2\].g_row\[0\].u_update_gate/u_icg
+    eco: 39 nets routed again
+    eco: 0 V1 corner conflicts at cell pins, on 34239 nets checked
+    eco: 0 V1 conflicts at cell pins after the ECO, 2 before
+    eco: 0 router markers after the ECO, 0 before
+
+Setup and hold stayed at +20.0 ps and +5.3 ps in the flow's own timing. The first verdict::
+
+    SIGNOFF FAIL dewberry_gru (not signed off): 28 passed; failed: drc, rebuilt; not applicable: frozen, antenna, levels, faults
+
+``drc`` failed only because nothing was left under the V1.S.2 row, and ``rebuilt``
+because the ``func`` SDC view names another register at the mean ``clk`` arrival, as two
+clock leaf nets had been routed again. The Liberty models moved by less than 0.01 ps.
+
+With the views of run ``cuts`` committed and the pending list empty (b7d12d2), the
+sign-off command on the same database took 23 minutes and gave::
+
+    signoff run signoff/dewberry_gru.toml --record
+    SIGNOFF PASS dewberry_gru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The block's checks and the hand-off checks of ``make signoff`` all passed on this
+database: ``check-clock`` (clk mean 294.2 ps, largest 322.0 ps, skew 49.1 ps; axi_clk
+1.7 ps above clk), ``check-vt`` (2.36% SLVT), ``check-utilization`` (53.7% at the
+floorplan, 54.7% final), ``check-pins``, ``check-chain``, ``check-xprop``,
+``check-scan`` (39,313 bits, no error), ``check-model`` (worst arc 0.247 ps) and
+``check-pair`` (setup +414.6 ps at SS, hold +31.3 ps at FF).
+
+The ECO's search is seen to find conflicts on a bad input: on the routed database of run
+``slew`` it found exactly the two pairs that the deck had marked. A run of the deck's own
+V1 rules over the whole GDS of run ``slew`` (klayout, four threads, 10.7 GB) had not
+finished after 56 minutes and was stopped to free memory for the ECO's route, so the
+deck's other rules have been judged only in the 110 sampled windows.
+
+What is not yet done is one ``make signoff`` from a clean checkout of b7d12d2. It should
+repeat run ``slew`` and the ECO of run ``cuts`` exactly at the pinned thread counts, and so
+give SIGNOFF PASS at its first verdict, but it has not been run.
+
+.. list-table:: Worst slack of run cuts, extracted parasitics, 5% OCV (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +20.0
+     - +16.4
+   * - func
+     - TT
+     - +176.2
+     - +11.5
+   * - func
+     - FF
+     - +236.4
+     - +5.3
+   * - shift
+     - SS
+     - +361.4
+     - +16.4
+   * - shift
+     - TT
+     - +389.1
+     - +11.5
+   * - shift
+     - FF
+     - +403.1
+     - +5.3
+
+.. list-table:: Main figures, run pins against run cuts
+   :header-rows: 1
+
+   * - Figure
+     - Run ``pins``
+     - Run ``cuts``
+   * - Mean clk arrival at SS, skew (ps)
+     - 253.8, 39.5
+     - 253.7, 43.9
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 26.5
+     - 25.3
+   * - Port-register skew (ps, limit 44.4)
+     - 21.9
+     - 24.1
+   * - ``cell_area_um2``
+     - 16,795.4
+     - 16,779.9
+   * - Placed cells
+     - 117,977
+     - 117,991
+   * - Signal wire length (um)
+     - 653,382
+     - 648,384
+   * - Power at TT, workload activity (mW)
+     - 95.8, clock 20.8
+     - 95.3, clock 20.4
+   * - Static IR drop
+     - 0.84% (5.9 mV)
+     - 0.66% (4.6 mV)
+   * - Pins over the slew limit (SS, TT, FF)
+     - 36, 14, 39
+     - 0, 0, 0
+   * - V1.S.2 markers in the sampled windows
+     - 1
+     - 0 (2 in run ``slew``)
+   * - Setup at SS, func (ps)
+     - +20.9
+     - +20.0
+   * - Hold at FF (ps)
+     - +4.9
+     - +5.3
+
+
+Run slew
+--------
+
+Run ``slew`` is ``make signoff`` from a clean checkout of 37cfc9e with an empty build
+folder under /var/cache, eight threads for the flow and twelve for detailed routing. It
+ran from 22:47 to 01:29 (2 hours 42 minutes) and carried two fixes for the slew miss of
+run ``pins``:
+
+- every ``repair_design`` of the flow (placement, after the tree, global route) now
+  works to a slew margin of 20%, since run ``pins`` met 0.32 ns on estimated wires and
+  missed it by up to 7.7% once extracted;
+- the ECO stage buffers each net whose extracted slew is over 300 ps, cutting its loads
+  into clusters of at most 16 along the longer side of their box, with a BUFx4f at the
+  middle of each, and reports the pins left over after its route.
+
+The margin made the flow's repair find more to do, and the ECO stage found one net left::
+
+    3_4_place_resized   [INFO RSZ-0034] Found 78 slew violations.   Inserted 161 buffers in 77 nets.
+    4_1_cts             [INFO RSZ-0034] Found 19 slew violations.   Inserted 119 buffers in 17 nets.
+    5_1_grt             [INFO RSZ-0034] Found 7 slew violations.    Inserted 10 buffers in 7 nets.
+    5_4_eco             eco: u_column_feed/net13276, 311.1 ps, 84 loads in 6 clusters, setup at the loads 278.4 ps before
+    5_5_eco_apply_1     eco: 0 pins over the slew target of 300 ps after the ECO, worst 0.0 ps
+
+The ECO stage also swapped 537 cells to SLVT and put in 15 hold cells, all routed in the
+first attempt with no router marker. Global route had no overflow, with setup +0.1 ps and
+hold +10.0 ps on its estimates, as in run ``pins``.
+
+Before the ECO stage ran on the block, it was tried on a routed copy of the flow's own
+``gcd`` with a target of 45 ps (67 pins on 2 nets over it, 3 buffers, none over it after
+the route), and its report parser was seen to stop on an unread line::
+
+    [ERROR FLW-0060] eco: unread line in the slew report: u2/A 300.000 320.500 -20.500 (VIOLATED) extra
+
+The first verdict, in ``make signoff``::
+
+    SIGNOFF FAIL dewberry_gru (not signed off): 27 passed; failed: electrical, rebuilt; open: drc; not applicable: frozen, antenna, levels, faults
+
+``electrical`` failed only because nothing was left under the slew row, and ``rebuilt``
+because the committed views were those of run ``pins``. The block's checks and the
+hand-off checks all passed, ``check-pins`` included. With the views committed and the
+slew row removed (9ff5d15), the sign-off command on the same database gave::
+
+    signoff run signoff/dewberry_gru.toml --record
+    SIGNOFF OPEN dewberry_gru (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, levels, faults, record
+
+The one miss left is two V1.S.2 markers of the deck, where run ``pins`` had one::
+
+    fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (146.12, 85.49) in dewberry_gru, (55.79, 177.49) in dewberry_gru
+
+Both lie at the CLK pin of an ICGx8DC clock-gate copy. The cell draws its own V1 in that
+pin, and the router dropped a VIA12 onto the pin's M1 4 nm to the side and 18 nm above
+it. The technology LEF gives V1 one spacing of 18 nm, so the router sees no fault, while
+the deck wants 23 nm between corners at M2 line ends. A scan of every routed V1 on the
+34,239 nets that reach a cell with V1 in its pins found exactly these two pairs in the
+whole block (18.4 and 20.6 nm)::
+
+    clknet_leaf_206_clk_root  u_column_feed/g_desc[1].u_fields_gate/u_icg_split5   18.4 nm
+    clknet_leaf_75_clk_root   u_gate_unit/g_store[2].g_row[0].u_update_gate/u_icg   20.6 nm
+
+The ECO stage therefore looks for such pairs on the routed database, puts a V1 blockage
+5 nm around the cell's cut, removes the wires of the conflicting net, routes it again with
+the hold cells, and takes the blockages out before it writes the database (0aacd4f). The
+router keeps its 18 nm from the blockage, which is 23 nm from the cut.
+
 Run pins
 --------
 
