@@ -5,10 +5,19 @@
 # clk, and every crossing between the AXI slave and the register file sees the offset.
 # Buffers are added ahead of the axi_clk root buffer, next to its pin, until the means
 # lie within half a buffer's delay.
+# all_registers returns the pins in an order that can change from run to run, so they
+# are taken in name order to keep the sums and the pad names the same in every run.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend pins [list [get_full_name $pin] $pin]
+  }
+  return [lmap entry [lsort -dictionary -index 0 $pins] {lindex $entry 1}]
+}
 proc mean_arrival {clock} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [register_clock_pins $clock] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} {
       continue
     }
@@ -35,7 +44,7 @@ proc clock_input {inst} {
 }
 proc leaf_arrivals {} {
   set leaves [dict create]
-  foreach pin [all_registers -clock clk -clock_pins] {
+  foreach pin [register_clock_pins clk] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} {
       continue
     }

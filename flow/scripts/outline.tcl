@@ -80,10 +80,12 @@ foreach pin $state_pins {
 
 # Place AXI, interrupt, reset and test pins on the south edge
 # M5 and M7 alternate, which doubles the spacing on each layer.
+# Sort by name, since the port handles carry addresses that change from run to run.
 set south_pins {}
-foreach port [lsort -dictionary [get_ports {s_axi_* irq rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}]] {
+foreach port [get_ports {s_axi_* irq rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}] {
   lappend south_pins [get_name $port]
 }
+set south_pins [lsort -dictionary $south_pins]
 set south_pitch [expr {floor(($notch_x - 4.0) / [llength $south_pins] / 0.064) * 0.064}]
 set x 2.0
 set index 0

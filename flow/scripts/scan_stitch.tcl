@@ -6,6 +6,8 @@
 # and ends near the scan pins on the south edge.
 set block [ord::get_db_block]
 
+# Flops that share a coordinate keep their name order, since all_registers returns them
+# in an order that can change from run to run.
 proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
@@ -14,8 +16,9 @@ proc scan_flops {clock} {
       continue
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
   }
+  set flops [lsort -dictionary -index 3 $flops]
   return [lsort -integer -index 1 $flops]
 }
 

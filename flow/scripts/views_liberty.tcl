@@ -19,14 +19,17 @@ proc table_rows {rows} {
 
 # Mean clock latency at the sinks of one clock
 # Sinks are the register and SRAM clock pins. Clock gates are inner nodes of the tree.
+# Pins are summed in name order, since all_registers returns them in an order that can
+# change from run to run.
 proc clock_insertion {clock} {
-  set pins {}
+  set named {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![string match ICG* [[$inst getMaster] getName]]} {
-      lappend pins $pin
+      lappend named [list [get_full_name $pin] $pin]
     }
   }
+  set pins [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
   if {$clock eq "clk"} {
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] isBlock]} {
