@@ -330,6 +330,8 @@ The SRAMs stand in a north band one state SRAM high (84 um), so that no stack of
      - north, over the middle channel
      - M7
 
+The south-edge pins stand in name order from west to east, on M5 and M7 in turn.
+
 Signals route on M1 to M7. The power grid has rails on M1 and M2, straps on M5 and M6, M5 straps over the SRAMs that tie their M4 supply stripes to the M6 straps, and M8 (horizontal) and M9 (vertical) straps over the L that are the block's supply pins and continue across abutted engines. Because M6 and M8 both run east to west, narrow M7 straps under the M9 straps join them. The straps are clipped to the L.
 
 Clock tree
