@@ -3,7 +3,7 @@ Integration
 
 ``dewberry_gru`` is hardened as an L-shaped macro of 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um at its south-east corner, where the frame DMA sits. The chip places 32 engines in four rows of eight. The engines of a row abut, so that the weight stream and the stall pass from pin to pin with no wire of the chip's own. This page tells you how to place and connect the engines, and which view serves which step. The ports and registers are given on the Interface page.
 
-Unless a figure names another run, it comes from the views that ``make views`` wrote from the final database of run ``cuts`` (RTL of 10106d8, scripts of 0aacd4f), with extracted parasitics.
+Unless a figure names another run, it comes from the views that ``make views`` wrote from the final database of run ``order`` (RTL of 10106d8, scripts of b4bc5eb), with extracted parasitics.
 
 Placing a row
 -------------
@@ -31,7 +31,7 @@ The weight and stall pins of the west and east edges stand at identical offsets,
      - ``stall_in``
      - 208.720
 
-Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``cuts``, and the testbench's chain checker in every cycle of every run, 8c2bcd0). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. The reset value of ``STALL_LEVEL`` (64 words) covers that round trip of 32 cycles with 32 cycles left for the source. The chain registers have no reset, so a reset of one engine never breaks its row.
+Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``order``, and the testbench's chain checker in every cycle of every run, 8c2bcd0). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. The reset value of ``STALL_LEVEL`` (64 words) covers that round trip of 32 cycles with 32 cycles left for the source. The chain registers have no reset, so a reset of one engine never breaks its row.
 
 Clock arrival between neighbours
 --------------------------------
@@ -40,7 +40,7 @@ The chain ports are registered at their pins, so a chain hop is one register-to-
 
 The registers of a hop may lie as far apart in clock arrival as the skew limit of 80 ps allows within one tree. The two engines' own trees take 5% of up to 350 ps of insertion early on one side and late on the other, 35 ps, and the models carry that in their arcs. The remaining 45 ps may lie between the ``clk`` pins of two neighbours, either way round. Your tree must deliver ``clk`` to neighbouring engines within 45 ps of each other.
 
-.. list-table:: Pair check at 45 ps between the clock pins (run ``cuts``)
+.. list-table:: Pair check at 45 ps between the clock pins (run ``order``)
    :header-rows: 1
 
    * - Check
@@ -49,18 +49,18 @@ The registers of a hop may lie as far apart in clock arrival as the skew limit o
      - Where
    * - Setup
      - SS
-     - +414.6
-     - ``weight_in_data[60]`` of the east engine, west engine later
+     - +398.9
+     - ``weight_in_data[9]`` of the east engine, west engine later
    * - Hold
      - SS
-     - +102.4
-     - ``weight_in_data[38]`` of the east engine, east engine later
+     - +71.4
+     - ``weight_in_data[39]`` of the east engine, east engine later
    * - Hold
      - FF
-     - +31.3
-     - ``weight_in_first`` of the east engine, east engine later
+     - +10.5
+     - ``weight_in_data[44]`` of the east engine, east engine later
 
-At FF the weight hop keeps +31.3 ps of hold and the stall hop +43.3 ps (``stall_in`` of the west engine, west engine later), so the hold margin is used up at about 76 ps between the clock pins.
+At FF the weight hop keeps +10.5 ps of hold and the stall hop +48.1 ps (``stall_in`` of the west engine, west engine later), so the hold margin is used up at about 55 ps between the clock pins. Run ``cuts`` kept +31.3 ps here; the margin moved with the new pin order of run ``order``.
 
 Frame DMA and the notch
 -----------------------
@@ -87,7 +87,7 @@ Clocks
 
 ``clk`` and ``axi_clk`` enter on M7 at the middle of the north edge, at x = 120.080 um and 121.104 um. Each drives an SLVT BUFx24 root buffer next to its pin. Balance the engines to the insertion delay below, which the models also carry as clock tree path arcs on the clock pins. The figures are the mean arrival at all register and SRAM clock pins, with the block's 5% derates, for a 20 ps transition at the pin.
 
-.. list-table:: Insertion delay, early and late (ps, run ``cuts``)
+.. list-table:: Insertion delay, early and late (ps, run ``cuts``; not yet read again from the models of run ``order``)
    :header-rows: 1
 
    * - Clock
@@ -125,7 +125,7 @@ The block's supply pins are its M8 and M9 straps, 1.6 um wide at a pitch of 10.8
 
 The M8 straps reach the west and east edges, so they continue across the engines of a row at the same y. M9 straps run the full height and meet your grid in the channels between the rows. The notch interrupts both: M8 straps below y = 71.550 um end at x = 179.792 um, and M9 straps east of x = 180.792 um start at y = 72.550 um. Because the engine's width is not a multiple of 10.8 um, the M9 pitch is not continuous from one engine to the next, so connect each engine's M9 straps where they are. The pad layer above M9 is free over the whole engine for your bumps or straps.
 
-The block is held to a static drop of 3% per rail, measured from its own straps. Run ``cuts`` (b7d12d2) read 0.66% (4.6 mV) at 95.3 mW, taking each 256x128 SRAM (the four state SRAMs) at 3.5 mW and each 256x64 SRAM (the two frame and two weight SRAMs) at 2.0 mW, 22 mW in all. Your grid's drop down to the straps comes on top of the engine's own.
+The block is held to a static drop of 3% per rail, measured from its own straps. Run ``order`` (e68771e) read 1.45% (10.1 mV) at 96.0 mW (run ``cuts`` 0.66%), taking each 256x128 SRAM (the four state SRAMs) at 3.5 mW and each 256x64 SRAM (the two frame and two weight SRAMs) at 2.0 mW, 22 mW in all. Your grid's drop down to the straps comes on top of the engine's own.
 
 Resets
 ------
@@ -152,7 +152,7 @@ Scan
 
 Every flip-flop is on one of 16 scan chains, and no chain mixes the clocks. In functional use, tie ``scan_en`` and ``test_mode`` low. For shift, hold both high and run both clocks at 100 MHz. ``scan_in`` and ``scan_out`` take 444 ps outside the engine, and ``scan_en`` and ``test_mode`` 100 ps.
 
-.. list-table:: Chains (run ``cuts``, ``make check-scan`` on the final netlist, 0aacd4f)
+.. list-table:: Chains (run ``order``, ``make check-scan`` on the final netlist, e68771e)
    :header-rows: 1
 
    * - Chains
@@ -209,22 +209,22 @@ Read one model per timing session, together with the cell libraries of the same 
 
 The tables span 10 to 80 ps of clock transition, 5 to 160 ps of data transition and 0.5 to 32 fF of load. The clock transition at the engine's pins should stay within the 60 ps that sign-off allows at the block's own clock pins. The SRAMs have a typical view only, so every figure that rests on SRAM timing is an estimate. No port arc passes an SRAM, since every port is registered at its pin.
 
-``make check-model`` holds every port arc of each model to the block's own timing at the same corner, under the port drivers and loads of the constraints (a BUFx2 driver and 4 fF), and fails on an arc more than 5 ps away. On run ``cuts`` all 1,362 arcs of each corner lie within 0.25 ps. Every port buffer now stands within 5 um of its pin (``make check-pins``), so the wire on the port's side is a few femtofarads, which a Liberty pin capacitance carries well.
+``make check-model`` holds every port arc of each model to the block's own timing at the same corner, under the port drivers and loads of the constraints (a BUFx2 driver and 4 fF), and fails on an arc more than 5 ps away. On run ``order`` all 1,362 arcs of each corner lie within 0.25 ps. Every port buffer now stands within 5 um of its pin (``make check-pins``), so the wire on the port's side is a few femtofarads, which a Liberty pin capacitance carries well.
 
-.. list-table:: Model error on run ``cuts`` (model less block, 1,362 arcs a corner)
+.. list-table:: Model error on run ``order`` (model less block, 1,362 arcs a corner)
    :header-rows: 1
 
    * - Corner
      - Worst arc
      - Error (ps)
    * - SS
-     - ``weight_out_first``, early clock-to-output, rising
-     - -0.247
+     - ``weight_out_data[16]``, early clock-to-output, rising
+     - -0.250
    * - TT
-     - ``frame_in_data[17]`` hold, falling
-     - +0.129
+     - ``state_out_ready`` hold, rising
+     - +0.173
    * - FF
-     - ``weight_in_data[28]`` hold, rising
-     - +0.135
+     - ``frame_in_data[32]`` setup, rising
+     - +0.139
 
 On run ``leaf``, whose frame-in port buffers stood 78 to 139 um from their pins with 12 to 27 fF on the port's side, the same check failed with errors up to 18.3 ps (runs/handoff_views.rst).

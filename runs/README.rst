@@ -276,3 +276,43 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers, 0 deck markers
      - 117,991 placed cells
      - signoff.rst
+   * - order, clock tree
+     - b4bc5eb
+     - clock tree, repaired
+     - +0.2
+     - 0
+     - 10.0 (both corners)
+     - not routed
+     - not routed
+     -
+     - signoff.rst
+   * - order, global route
+     - as above
+     - global route, repaired
+     - +0.4
+     - 0
+     - 10.0
+     - 0
+     - not routed
+     -
+     - signoff.rst
+   * - order, detailed route and ECO
+     - as above
+     - final database and GDS
+     - +21.0 (flow's extraction)
+     - 0
+     - +5.3
+     - 0
+     - 0 router markers
+     - 16,864 (cells)
+     - signoff.rst
+   * - order, full sign-off
+     - flow of b4bc5eb, views of e68771e
+     - SIGNOFF PASS (first verdict not taken: the run was stopped in its sign-off command to commit the views, see the record)
+     - +21.0
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 119,005 placed cells
+     - signoff.rst

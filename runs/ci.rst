@@ -180,6 +180,18 @@ and V1 steps in) with an empty HOME, beside the sign-off command on run ``cuts``
 in 15 minutes 36 seconds (936 s, exit status 0). Its early sign-off on the placed
 database ended in SIGNOFF PARTIAL with every judged check passing.
 
+A rehearsal on a clean clone of b4bc5eb (the flow in name order) with an empty HOME, on a
+machine that ran at 2.0 GHz and beside the synthesis and placement of run ``order``,
+passed in 28 minutes 7 seconds (1,687 s, exit status 0), over the aim of 20 minutes and
+well within the limit of 180. Its early sign-off ended in SIGNOFF PARTIAL with every
+judged check passing.
+
+A second rehearsal, on a clean clone of e68771e (the views of run ``order``), ran at
+``nice`` 10 beside the sign-off command and the block's checks of run ``order``, with a
+load average near 32 on 15 cores. It passed in 52 minutes 1 second (3,121 s, exit status 0): well
+within the limit of 180 minutes, but under that load far over the aim of 20, which the
+earlier rehearsals on a quieter machine met or came near.
+
 Not checked
 -----------
 

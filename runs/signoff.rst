@@ -1,6 +1,170 @@
 Sign-off
 ========
 
+Run order
+---------
+
+Why the runs did not repeat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The records of runs ``slew`` and ``cuts`` said that one ``make signoff`` from a clean
+checkout should repeat them exactly at the pinned thread counts. It could not. A clean
+rerun of aa750b2 was stopped once its floorplan could be compared with run ``slew``'s:
+the two differed in 143 pin positions on the south edge and in nothing else. The
+floorplan script sorted the port handles of the AXI, interrupt, reset, scan and test
+pins, and a handle's text carries its address, so those pins took another order along
+the edge in each run. Every later stage then differed, and the views committed from one
+run could never equal those of the next, which the sign-off command's ``rebuilt`` check
+asks for.
+
+612ac13 sorts the south-edge pins by name. It also takes the scan flops that share a
+coordinate, the clock sinks of the clock-balance step and the insertion sums of the
+Liberty models in name order, since ``all_registers`` returns them in no fixed order.
+Two clean clones of 612ac13, run side by side and stopped after the clock tree, gave
+databases with the same SHA-1 at every stage, from synthesis to the clock tree.
+
+The run
+~~~~~~~
+
+Run ``order`` is ``make signoff`` from a clean clone of b4bc5eb (612ac13 and a line of
+the specification) with an empty build folder under /var/cache, eight threads for the
+flow and twelve for detailed routing. It ran from 05:47 to 10:38, to the end of the
+views: synthesis 9 minutes, floorplan 3, placement 18 (beside a CI rehearsal), clock
+tree 15, global route 27, detailed route 1 hour 50 minutes, ECO 70, final database and
+GDS 6, views 32. This machine ran at 2.0 GHz and took about twice as long per stage as
+the machine of run ``slew`` (2 hours 42 minutes in all).
+
+Its stage checksums equal those of the two clones of 612ac13 through the clock tree
+(the ORFS log table, first 20 hex digits)::
+
+    1_synth         8f7f289ba28bf2c435f8
+    2_1_floorplan   333362d81a0b023abe75
+    3_3_place_gp    42a3bf43a02a71f89f53
+    3_5_place_dp    a989615e59dda1db13ae
+    4_1_cts         5cdbb9a510e428387a61
+    5_1_grt         1c4190ed4c556e8a1150
+    5_2_route       e06c0f96116714c007d2
+    5_3_fillcell    9433f1ccb5fa929dcd0f
+
+Global route had no overflow and 861,558 um of wire, as in an earlier clean run of
+612ac13 that stopped during detailed routing. Detailed routing ended with no marker.
+The ECO stage swapped 302 cells to SLVT, buffered three nets over its slew target of
+300 ps (the worst 321.4 ps, 13 buffers) and put in three hold cells at weight-buffer SRAM
+data inputs, and found and removed two V1 corner conflicts at clock-gate pins::
+
+    eco: V1 of clknet_leaf_138_clk_root 18.4 nm from the cut of u_weight_buffer/g_queue\[0\].u_entry_gate/u_icg
+    eco: V1 of clknet_leaf_33_clk_root 20.6 nm from the cut of u_gate_unit/g_queue\[1\].u_entry_gate/u_icg_split1
+    eco: 24 nets routed again
+    eco: 0 V1 conflicts at cell pins after the ECO, 2 before
+    eco: 0 router markers after the ECO, 0 before
+    eco: 0 pins over the slew target of 300 ps after the ECO, worst 0.0 ps
+
+The flow's own timing of the final database gave setup +20.96 ps and hold +5.27 ps.
+
+``make signoff`` went on to the sign-off command, whose ``rebuilt`` check failed at once,
+as it had to, on the views of run ``cuts`` still committed. The run was stopped there,
+two minutes into the sign-off command, to save the 45 minutes that its first verdict
+would have taken. The views were committed (e68771e), the clone was brought up to that
+commit, which changes no input of the flow, and the sign-off command and the block's
+checks ran on the same database, side by side::
+
+    signoff run signoff/dewberry_gru.toml --record
+    SIGNOFF PASS dewberry_gru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    block checks: all passed
+
+The two took 49 minutes side by side, under a CI rehearsal. ``rebuilt`` passed on all
+seven committed views. The block's checks gave: ``check-clock`` (clk mean 294.1 ps,
+largest 333.6 ps at a weight SRAM's clock pin, skew 60.3 ps; axi_clk 2.7 ps above clk),
+``check-vt`` (2.25% SLVT), ``check-utilization`` (53.7% at the floorplan, 54.9% final),
+``check-pins`` (79 checks), ``check-chain``, ``check-xprop``, ``check-scan`` (39,313
+bits, no error), ``check-model`` (worst arc 0.250 ps) and ``check-pair`` (setup +398.9 ps
+at SS, hold +10.5 ps at FF).
+
+The largest insertion, 333.6 ps, is within the limit of 350 ps but above the 320 ps that
+the closure issue aimed at for margin, and the pair check's hold at FF fell from +31.3 ps
+in run ``cuts`` to +10.5 ps, so the hold margin between neighbours is now used up at
+about 55 ps between the clock pins rather than 76 ps. Both are met; neither was worked on.
+
+This PASS is on the database of one clean run, but with the views committed after it, so
+it is not yet the first verdict of one ``make signoff`` from a clean checkout. That run, on
+e68771e or later, should repeat run ``order`` stage for stage, since every input of the flow
+is the same; it takes about five hours on this machine and has not been run.
+
+.. list-table:: Worst slack of run order, extracted parasitics, 5% OCV (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +21.0
+     - +24.8
+   * - func
+     - TT
+     - +197.6
+     - +14.8
+   * - func
+     - FF
+     - +263.1
+     - +5.0
+   * - shift
+     - SS
+     - +334.4
+     - +24.8
+   * - shift
+     - TT
+     - +370.7
+     - +14.8
+   * - shift
+     - FF
+     - +389.7
+     - +5.0
+
+.. list-table:: Main figures, run cuts against run order
+   :header-rows: 1
+
+   * - Figure
+     - Run ``cuts``
+     - Run ``order``
+   * - Mean clk arrival at SS, skew (ps)
+     - 253.7, 43.9
+     - 255.1, 51.5
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 25.3
+     - 28.2
+   * - Port-register skew (ps, limit 44.4)
+     - 24.1
+     - 31.2
+   * - ``cell_area_um2``
+     - 16,779.9
+     - 16,864.4
+   * - Placed cells
+     - 117,991
+     - 119,005
+   * - Signal wire length (um)
+     - 648,384
+     - 659,435
+   * - Power at TT, workload activity (mW)
+     - 95.3, clock 20.4
+     - 96.0, clock 21.0
+   * - Static IR drop
+     - 0.66% (4.6 mV)
+     - 1.45% (10.1 mV)
+   * - Markers in the sampled windows, other than stock ones
+     - 0
+     - 0
+   * - Setup at SS, func (ps)
+     - +20.0
+     - +21.0
+   * - Hold at FF (ps)
+     - +5.3
+     - +5.0
+
+
+
+
 Run cuts
 --------
 
