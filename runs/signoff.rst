@@ -88,7 +88,7 @@ about 55 ps between the clock pins rather than 76 ps. Both are met; neither was 
 This PASS is on the database of one clean run, but with the views committed after it, so
 it is not yet the first verdict of one ``make signoff`` from a clean checkout. That run, on
 e68771e or later, should repeat run ``order`` stage for stage, since every input of the flow
-is the same; it takes about five hours on this machine and has not been run.
+is the same; it takes about five and a half hours on this machine and has not been run.
 
 .. list-table:: Worst slack of run order, extracted parasitics, 5% OCV (ps)
    :header-rows: 1

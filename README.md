@@ -6,7 +6,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 *Final layout of run `order` (RTL of 10106d8, flow scripts of b4bc5eb): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-**Sign-off.** Run `order` was `make signoff` from a clean checkout of b4bc5eb with an empty build folder, after 612ac13 made the flow repeat from run to run (the south-edge pins had taken a new order in each run; runs/signoff.rst). Its views were committed (e68771e), and the sign-off command on its database, with those views, gives **SIGNOFF PASS (29 checks passed)**. The block's own checks and the hand-off checks pass on that database. The block counts as signed off only once one `make signoff` from a clean checkout of e68771e gives SIGNOFF PASS at its first verdict; it takes about five hours on this machine and has not yet been run (see Open). The RTL is frozen (specification, RTL freeze). Release 1.0 (e019f62) is the earlier, unsigned state of run `pins`; the checkout holds no tags.
+**Sign-off.** Run `order` was `make signoff` from a clean checkout of b4bc5eb with an empty build folder, after 612ac13 made the flow repeat from run to run (the south-edge pins had taken a new order in each run; runs/signoff.rst). Its views were committed (e68771e), and the sign-off command on its database, with those views, gives **SIGNOFF PASS (29 checks passed)**. The block's own checks and the hand-off checks pass on that database. The block counts as signed off only once one `make signoff` from a clean checkout of e68771e gives SIGNOFF PASS at its first verdict; it takes about five and a half hours on this machine and has not yet been run (see Open). The RTL is frozen (specification, RTL freeze). Release 1.0 (e019f62) is the earlier, unsigned state of run `pins`; the checkout holds no tags.
 
 ## Targets
 
@@ -56,7 +56,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 | Item | State |
 |---|---|
-| One run from a clean checkout | the runs did not repeat until 612ac13 (the south-edge pins took a new order in each run). Run `order`, a clean `make signoff` of b4bc5eb, repeated the stage checksums of two earlier clean clones through the clock tree; its views were committed after it (e68771e), and its first verdict was not taken. One `make signoff` from a clean checkout of e68771e or later, which should repeat run `order` stage for stage and end in SIGNOFF PASS at its first verdict, takes about five hours on this machine (2.0 GHz) and has not been run |
+| One run from a clean checkout | the runs did not repeat until 612ac13 (the south-edge pins took a new order in each run). Run `order`, a clean `make signoff` of b4bc5eb, repeated the stage checksums of two earlier clean clones through the clock tree; its views were committed after it (e68771e), and its first verdict was not taken. One `make signoff` from a clean checkout of e68771e or later, which should repeat run `order` stage for stage and end in SIGNOFF PASS at its first verdict, takes about five and a half hours on this machine (2.0 GHz) and has not been run |
 | Deck coverage | the deck judges 110 of the block's 550 windows. The ECO stage's own scan covers V1 corner conflicts at cell pins over the whole block, but no other rule outside the sampled windows has been checked |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
