@@ -87,7 +87,7 @@ Clocks
 
 ``clk`` and ``axi_clk`` enter on M7 at the middle of the north edge, at x = 120.080 um and 121.104 um. Each drives an SLVT BUFx24 root buffer next to its pin. Balance the engines to the insertion delay below, which the models also carry as clock tree path arcs on the clock pins. The figures are the mean arrival at all register and SRAM clock pins, with the block's 5% derates, for a 20 ps transition at the pin.
 
-.. list-table:: Insertion delay, early and late (ps, run ``cuts``; not yet read again from the models of run ``order``)
+.. list-table:: Insertion delay, early and late (ps, read from the models of run ``order``, committed in e68771e)
    :header-rows: 1
 
    * - Clock
@@ -95,15 +95,15 @@ Clocks
      - TT
      - FF
    * - ``clk``, 16,029 sinks
-     - 213.9, 249.6
-     - 171.1, 199.2
-     - 148.0, 172.0
+     - 215.4, 250.9
+     - 172.0, 200.0
+     - 148.5, 172.4
    * - ``axi_clk``, 98 sinks
-     - 213.3, 242.0
-     - 174.2, 197.1
-     - 152.7, 172.2
+     - 204.0, 231.1
+     - 169.2, 191.3
+     - 149.9, 169.0
 
-``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The register file exchanges its handshake with the AXI slave across the two clocks and is timed as one synchronous domain, and the block's tree lands the ``axi_clk`` mean within 10 ps of the ``clk`` mean. Bring both clocks to an engine's pins in phase: any offset between the two pins comes off the slack of those crossing paths.
+``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The register file exchanges its handshake with the AXI slave across the two clocks and is timed as one synchronous domain. On the placed tree of run ``order`` the ``axi_clk`` mean lies 2.7 ps above the ``clk`` mean (``make check-clock``). Routed and extracted, it lies below the ``clk`` mean at SS and TT, by up to 19.8 ps late at SS, as the table shows. The models carry those figures, and the block's own crossing paths pass sign-off with them. Bring both clocks to an engine's pins in phase: any offset between the two pins comes off the slack of those crossing paths.
 
 Power grid
 ----------
