@@ -316,3 +316,13 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers, 0 deck markers
      - 119,005 placed cells
      - signoff.rst
+   * - repeat
+     - d516d3d (flow of b4bc5eb, views of e68771e)
+     - SIGNOFF PASS at the first verdict, every stage database equal to run order's
+     - +21.0
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 119,005 placed cells
+     - signoff.rst

@@ -1,6 +1,39 @@
 Sign-off
 ========
 
+Run repeat
+----------
+
+Run ``repeat`` is ``make signoff`` from a clean clone of d516d3d (the flow of b4bc5eb, the
+views of run ``order``) with an empty build folder under /var/cache, at the same thread
+counts as run ``order``. Its first verdict is SIGNOFF PASS, and the block's own checks
+and the hand-off checks pass::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_step_cycles=24576 synth_cells=1.1926e+05 die_area_um2=51743 ... power_mw=96.034 period_ns=0.8889 setup_slack_ns=0.020958 hold_slack_ns=0.004981 timed_endpoints=85522
+    SIGNOFF PASS dewberry_gru: 30 passed; not applicable: frozen, antenna, levels, faults
+    block checks: all passed
+
+Every stage database has the SHA-1 of run ``order``'s, from synthesis to the final
+database (first 20 hex digits)::
+
+    1_synth         8f7f289ba28bf2c435f8
+    2_floorplan     0e087121d2b19269ffe9
+    3_place         a989615e59dda1db13ae
+    4_cts           5cdbb9a510e428387a61
+    5_1_grt         1c4190ed4c556e8a1150
+    5_route         9433f1ccb5fa929dcd0f
+    ECO 6_1_fill    d6059723d597a3fb20e4
+    6_final         54b12f2b880b302012cd
+
+The views that it built equal the committed ones (``rebuilt``), and its figures equal
+those recorded from run ``order`` (``record``), so every figure of run ``order`` below
+stands for run ``repeat`` too. The run took 6 hours 36 minutes on this machine (2.0 GHz)
+with nothing else running: synthesis 7 minutes, floorplan 4, placement 17, clock tree 15,
+global route 24, detailed route 2 hours 18 minutes, ECO 75, final database and GDS 7,
+views 37, the sign-off command 46 and the block's checks 26.
+
 Run order
 ---------
 
@@ -85,10 +118,9 @@ the closure issue aimed at for margin, and the pair check's hold at FF fell from
 in run ``cuts`` to +10.5 ps, so the hold margin between neighbours is now used up at
 about 55 ps between the clock pins rather than 76 ps. Both are met; neither was worked on.
 
-This PASS is on the database of one clean run, but with the views committed after it, so
-it is not yet the first verdict of one ``make signoff`` from a clean checkout. That run, on
-e68771e or later, should repeat run ``order`` stage for stage, since every input of the flow
-is the same; it takes about five and a half hours on this machine and has not been run.
+This PASS was on the database of one clean run, but with the views committed after it, so
+it was not the first verdict of one ``make signoff`` from a clean checkout. Run ``repeat``
+(above) is that run.
 
 .. list-table:: Worst slack of run order, extracted parasitics, 5% OCV (ps)
    :header-rows: 1

@@ -6,11 +6,11 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 *Final layout of run `order` (RTL of 10106d8, flow scripts of b4bc5eb): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-**Sign-off.** Run `order` was `make signoff` from a clean checkout of b4bc5eb with an empty build folder, after 612ac13 made the flow repeat from run to run (the south-edge pins had taken a new order in each run; runs/signoff.rst). Its views were committed (e68771e), and the sign-off command on its database, with those views, gives **SIGNOFF PASS (29 checks passed)**. The block's own checks and the hand-off checks pass on that database. The block counts as signed off only once one `make signoff` from a clean checkout of e68771e gives SIGNOFF PASS at its first verdict; it takes about five and a half hours on this machine and has not yet been run (see Open). The RTL is frozen (specification, RTL freeze). Release 1.0 (e019f62) is the earlier, unsigned state of run `pins`; the checkout holds no tags.
+**Sign-off.** The block is signed off. Run `repeat`, one `make signoff` from a clean checkout of d516d3d with an empty build folder, gave **SIGNOFF PASS (30 checks passed)** at its first verdict, and the block's own checks and the hand-off checks passed. It rebuilt every stage database of run `order` bit for bit, its views equal the committed ones, and its figures equal those recorded in runs/signoff.csv (runs/signoff.rst). It takes about six and a half hours on this machine (2.0 GHz). The RTL is frozen (specification, RTL freeze). Release 1.0 (e019f62) is the earlier, unsigned state of run `pins`; the checkout holds no tags.
 
 ## Targets
 
-Figures are from run `order`: the database of `make signoff` from a clean checkout of b4bc5eb, and the sign-off run recorded in runs/signoff.csv on e68771e (the same database, with its views committed), unless the row says otherwise.
+Figures are from run `order`: the database of `make signoff` from a clean checkout of b4bc5eb, and the sign-off run recorded in runs/signoff.csv on e68771e (the same database, with its views committed), unless the row says otherwise. Run `repeat`, a clean `make signoff` of d516d3d, rebuilt the same database and gave the same sign-off figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -47,21 +47,22 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - Deck: the V1.S.2 markers of runs `pins` and `slew` came from the router's VIA12 onto the M1 of an ICGx8DC CLK pin, 18 nm diagonally from the V1 that the cell draws in the same pin, where the technology LEF gives the router 18 nm and the deck wants 23 nm. The ECO stage finds such pairs on the routed database and routes their nets again around a V1 blockage. In run `cuts` it found the two pairs that the deck had marked and left none, and the deck found no marker; in run `order` it found and removed two other such pairs, and the deck again found no marker (runs/signoff.rst).
 - The clock tree: every register and SRAM clock pin one leaf stage below the tree, within the insertion, skew, clock-pin slew and port-skew limits.
 - Routing: the two M4 markers of runs `base` and `leaf` are gone with the gap between stacked SRAMs; the router and the ECO left no marker, and sign-off's routing check passes.
-- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass in run `order` on its final database.
+- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass in runs `order` and `repeat` on their final database.
 - The ECO stage's marker comparison: 0 markers after the ECO against 0 before on runs `pins`, `slew`, `cuts` and `order`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
+- Repeatability: the flow sorts pins, scan flops and clock sinks by name (612ac13), and run `repeat`, a clean `make signoff` of d516d3d, rebuilt every stage database of run `order` with the same SHA-1 and gave SIGNOFF PASS at its first verdict (runs/signoff.rst).
 - CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on e68771e beside the sign-off command of run `order` (runs/ci.rst).
 
 ## Open
 
 | Item | State |
 |---|---|
-| One run from a clean checkout | the runs did not repeat until 612ac13 (the south-edge pins took a new order in each run). Run `order`, a clean `make signoff` of b4bc5eb, repeated the stage checksums of two earlier clean clones through the clock tree; its views were committed after it (e68771e), and its first verdict was not taken. One `make signoff` from a clean checkout of e68771e or later, which should repeat run `order` stage for stage and end in SIGNOFF PASS at its first verdict, takes about five and a half hours on this machine (2.0 GHz) and has not been run |
 | Deck coverage | the deck judges 110 of the block's 550 windows. The ECO stage's own scan covers V1 corner conflicts at cell pins over the whole block, but no other rule outside the sampled windows has been checked |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
 | Clock power | 21.0 mW of 96.0 mW in run `order`, twice run `base`'s 10.7 mW, from the ICGx8DC gate copies and leaf buffers that hold the clock-pin slew down |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
+| Margins | met, but thin: the pair check's hold at FF is +10.5 ps, so the margin between neighbours is used up at about 55 ps between their clock pins (76 ps in run `cuts`), and the largest clk insertion, 333.6 ps, is above the 320 ps aimed at for margin. Neither was worked on after run `order` |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
 
 ## Using it
