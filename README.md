@@ -6,7 +6,15 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 *Final layout of run `order` (RTL of 10106d8, flow scripts of b4bc5eb): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-**Sign-off.** The block is signed off. Run `repeat`, one `make signoff` from a clean checkout of d516d3d with an empty build folder, gave **SIGNOFF PASS (30 checks passed)** at its first verdict, and the block's own checks and the hand-off checks passed. It rebuilt every stage database of run `order` bit for bit, its views equal the committed ones, and its figures equal those recorded in runs/signoff.csv (runs/signoff.rst). It takes about six and a half hours on this machine (2.0 GHz). The RTL is frozen (specification, RTL freeze). Release 1.0 (e019f62) is the earlier, unsigned state of run `pins`; the checkout holds no tags.
+**Sign-off.** The signed-off release is 1.0.1, commit dafe150. Run `repeat`, one `make signoff` from a clean checkout of d516d3d with an empty build folder, gave **SIGNOFF PASS (30 checks passed)** at its first verdict, and the block's own checks and the hand-off checks passed. It rebuilt every stage database of run `order` bit for bit, its views equal the committed ones, and its figures equal those recorded in runs/signoff.csv (runs/signoff.rst). It takes about six and a half hours on this machine (2.0 GHz). Work on release 1.1 (power recovery) is under way on main; until it is signed off, chip integration takes release 1.0.1. The checkout holds no tags.
+
+## Releases
+
+| Version | Commit | Runs | Verdict | Views |
+|---|---|---|---|---|
+| 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
+| 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
+| 1.1 | not yet | | power recovery, in progress | |
 
 ## Targets
 
