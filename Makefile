@@ -271,7 +271,7 @@ BLOCK_CHECKS := check-xprop check-chain check-scan check-utilization check-vt ch
 # there is tried again by signoff-command, which then fails with it.
 signoff: final
 	-$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views
-	$(MAKE) --no-print-directory -k signoff-command block-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-command block-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb
 
 signoff-command:
 	signoff run signoff/dewberry_gru.toml $(SIGNOFF_ARGS)
@@ -280,4 +280,27 @@ block-checks:
 	@failed=""; for check in $(BLOCK_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "block checks failed:$$failed"; exit 1; fi; echo "block checks: all passed"
+# Power by group and by unit on the workload
+# Reads the final database, the TT parasitics and the workload's pin activity that the
+# sign-off command's power check left in its folder, and writes each instance's power
+# (instances.tsv), the group and unit tables (groups.md) and the SRAM, clock gate and
+# ungated register tables (activity.md). With POWER_SPEF= and another POWER_ODB it
+# estimates an unrouted database from its placement.
+POWER_FROM     ?= build/signoff/dewberry_gru
+POWER_ODB      ?= $(POWER_FROM)/layout/final.odb
+POWER_SPEF     ?= $(POWER_FROM)/parasitics/TT.spef
+POWER_ACTIVITY ?= $(POWER_FROM)/activity/activity.tcl
+POWER_OUT      ?= build/power
+WORKLOAD_CYCLE_NS := 0.888
+
+.PHONY: power-report
+power-report:
+	mkdir -p $(POWER_OUT)
+	POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$(POWER_OUT)/instances.tsv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_split.tcl > $(POWER_OUT)/split.log 2>&1 && \
+	  grep -q '^power_split: [0-9]* instances' $(POWER_OUT)/split.log || { tail -5 $(POWER_OUT)/split.log; exit 1; }
+	python3 scripts/power_groups.py $(POWER_OUT)/instances.tsv signoff/dewberry_gru.limits.toml > $(POWER_OUT)/groups.md
+	python3 scripts/power_activity.py $(POWER_OUT)/instances.tsv $(POWER_ACTIVITY) $(WORKLOAD_CYCLE_NS) > $(POWER_OUT)/activity.md
+	cat $(POWER_OUT)/groups.md
+
 include mk/handoff.mk

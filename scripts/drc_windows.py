@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Which windows of the die the deck judged, over several runs of the drc check.
+
+Usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]
+
+Each OUT is the --out folder of one `signoff run ... --only drc --seed N`. The check cuts
+the die into COLUMNS by ROWS equal windows (25 by 22 for this block: 550 windows of about
+10 um) and runs the kit's deck on a clip of each window that it draws, as
+drc/windowK.gds. A window is known by the middle of the cell layers in its clip (layers
+1/0 and 2/0, which the clip cuts at the window's edge plus a halo of 1 to 2 um).
+For each folder the script prints the seed's windows, its verdict and its markers outside
+the stock rules from report.json, and at the end the windows that no folder judged, each
+marked empty when it lies in the notch of the L (no cell there).
+
+Needs KLayout's Python module (klayout.db).
+"""
+import json
+import pathlib
+import sys
+
+import klayout.db as kdb
+
+# The L's notch: the south-east corner, 60.264 um wide and 71.550 um high (specification,
+# Floorplan)
+NOTCH_WIDTH_UM = 60.264
+NOTCH_HEIGHT_UM = 71.550
+
+
+def window_of(path, width, height, columns, rows):
+    layout = kdb.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    for layer, datatype in ((1, 0), (2, 0)):
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        region = kdb.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        x = (box.left + box.right) / 2
+        y = (box.bottom + box.top) / 2
+        return min(int(x / (width / columns)), columns - 1), min(int(y / (height / rows)), rows - 1)
+    return None
+
+
+def main():
+    if len(sys.argv) < 6:
+        sys.exit("usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
+    width, height = float(sys.argv[1]), float(sys.argv[2])
+    columns, rows = int(sys.argv[3]), int(sys.argv[4])
+    judged = set()
+    for out in sys.argv[5:]:
+        out = pathlib.Path(out)
+        report = out / "report.json"
+        if not report.exists():
+            sys.exit(f"drc_windows: {report} is missing")
+        data = json.loads(report.read_text())
+        check = data.get("checks", {}).get("drc")
+        if not isinstance(check, dict):
+            sys.exit(f"drc_windows: {report} has no drc check")
+        figures = check.get("figures", {})
+        markers = figures.get("drc_violations", {}).get("value")
+        stock = figures.get("drc_stock_markers", {}).get("value")
+        clips = sorted((out / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
+        if not clips:
+            sys.exit(f"drc_windows: no window clips in {out / 'drc'}")
+        windows = []
+        for clip in clips:
+            window = window_of(clip, width, height, columns, rows)
+            if window is None:
+                sys.exit(f"drc_windows: no cell layer in {clip}")
+            windows.append(window)
+        new = set(windows) - judged
+        judged |= set(windows)
+        names = " ".join(f"{c},{r}" for c, r in sorted(windows))
+        print(f"{out.name}: {check.get('status')}, {len(windows)} windows ({len(new)} not judged before), "
+              f"{markers} markers outside the stock rules, {stock} stock markers")
+        print(f"  windows (column,row): {names}")
+    never = []
+    for c in range(columns):
+        for r in range(rows):
+            if (c, r) in judged:
+                continue
+            in_notch = (c * width / columns >= width - NOTCH_WIDTH_UM and (r + 1) * height / rows <= NOTCH_HEIGHT_UM)
+            never.append(f"{c},{r}{' (empty, in the notch)' if in_notch else ''}")
+    print(f"judged together: {len(judged)} of {columns * rows} windows")
+    print(f"never judged: {len(never)}")
+    if never:
+        print("  " + " ".join(never))
+
+
+if __name__ == "__main__":
+    main()
