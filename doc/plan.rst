@@ -337,7 +337,9 @@ Signals route on M1 to M7. The power grid has rails on M1 and M2, straps on M5 a
 Clock tree
 ----------
 
-Each clock enters at its pin on the north edge and drives an SLVT BUFx24 root buffer next to the pin, so the port's own driver sees one short wire. Every register and SRAM clock pin sits exactly one leaf stage below the tree. About 11,500 of the 16,020 ``clk`` sinks sit behind clock gates. Each gate is split before the tree is built into copies that share its clock, enable and test enable, each placed at the middle of a compact group of registers. The free-running registers get SLVT BUFx12 leaf buffers in the same way, and each SRAM gets a BUFx12 leaf buffer at its clock pin. A group holds at most 16 clock pins within 25 um (width plus height), found by halving the group along its longer side, and the gate copies are SLVT ICGx8DC cells, whose delay matches the leaf buffer's at that load. The clock-pin slew then stays under 20 ps at TT, against the limit of 60 ps.
+Each clock enters at its pin on the north edge and drives an SLVT BUFx24 root buffer next to the pin, so the port's own driver sees one short wire. Every register and SRAM clock pin sits exactly one leaf stage below the tree. About 14,000 of the 16,019 ``clk`` sinks sit behind clock gates, the eight SRAMs among them (Power). Each gate is split before the tree is built into copies that share its clock, enable and test enable, each placed at the middle of a compact group of registers. The free-running registers get leaf buffers in the same way. A group holds at most 16 clock pins within 25 um (width plus height), found by halving the group along its longer side.
+
+Each leaf driver is sized by its load, estimated as its group's clock-pin capacitance (0.49 fF a register, 25 fF an SRAM) plus a wire of the group's span times one plus half the square root of its pin count, at 0.17 fF/um. Gate copies are LVT ICGx2 up to 8 fF, ICGx3 up to 12 fF, ICGx4 up to 16 fF and ICGx5 up to 24 fF; ICGx2 to ICGx5 all have a 2.27 fF clock pin, against 6.17 fF for ICGx8DC. Only the SRAMs' gates, with 25 fF each, take SLVT ICGx8DC, so that the SRAM clock pins do not land behind the registers. Leaf buffers are LVT BUFx2 up to 8 fF, BUFx3 up to 12 fF, BUFx4 up to 16 fF, BUFx5 up to 20 fF, BUFx6f up to 24 fF and BUFx8 up to 32 fF. Every leaf stage thus works at about the same effort, so the leaf delays stay close, and small groups load the tree above them less than the SLVT BUFx12 and ICGx8DC of release 1.0.1 did.
 
 The tree above the leaves is built of SLVT BUFx12 only, with buffers at most 120 um apart and at most eight loads on each of its buffers. After the tree, each leaf is judged by the mean arrival at its registers, and a leaf more than 20 ps early gets delay buffers at its input, in passes until none is left. The ``axi_clk`` tree is short, so buffers are added ahead of its root buffer until its mean lies within 10 ps of the ``clk`` mean, which keeps the register-file crossings on one edge.
 
@@ -358,4 +360,8 @@ The reference model computes every state-out word from the weights, biases, fram
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 10106d8, the last change to ``rtl/``, with the outline of the Floorplan section (241.056 um by 214.650 um less the notch). The first full pass through routing asked for no RTL change: after the ECO stage, setup is met in both modes at every corner, and the misses left lie in the clock tree, the scan ports and the layout. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is listed here with that reason. Coverage runs in CI from the freeze on.
+The RTL was frozen as of commit 10106d8, the last change to ``rtl/`` of release 1.0.1, with the outline of the Floorplan section (241.056 um by 214.650 um less the notch). The first full pass through routing asked for no RTL change: after the ECO stage, setup is met in both modes at every corner, and the misses left lie in the clock tree, the scan ports and the layout. A later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is listed here with that reason. Coverage runs in CI from the freeze on.
+
+Changes after the freeze:
+
+- Release 1.1, clock gating for power (the power report of release 1.0.1, runs/power.rst). Each SRAM wrapper clocks its macro through a clock gate enabled by the chip enable, because the macro's clock pin costs 1.345 pJ on each edge and the eight macros took 24.2 mW on the workload, 18.1 mW of it in cycles with no access; and it clocks its read-data register through a gate enabled by the read's return. The frame loader's transpose array and memory write word, state-out's three returned words and its output word, the state store's write word, the register file's configuration, queues and step count, and the sequencer's step settings, row sets and utterance counts each get a clock gate enabled by their write condition (with the core reset where they reset), because these registers changed in under 1% of the workload's cycles yet took every clock edge. The RTL freeze moves to the commit that makes these changes; the function at the ports is unchanged, and the bench and unit benches pass.

@@ -333,6 +333,7 @@ module dewberry_gru #(
   ) u_register_file (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -371,6 +372,7 @@ module dewberry_gru #(
   gru_frame_loader u_frame_loader (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .frame_in_data     (frame_in_data),
     .frame_in_valid    (frame_in_valid),
     .frame_in_ready    (frame_in_ready),
@@ -394,6 +396,7 @@ module dewberry_gru #(
     .clk               (clk),
     .reset             (reset),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .mem_write_valid   (mem_write_valid),
     .mem_write_buffer  (mem_write_buffer),
     .mem_write_address (mem_write_address),
@@ -411,6 +414,7 @@ module dewberry_gru #(
   ) u_sequencer (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (scan_en),
     .steps_written         (steps_written),
     .restart               (restart),
     .discard               (discard),
@@ -612,6 +616,7 @@ module dewberry_gru #(
     .clk                  (clk),
     .reset                (reset),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .write_valid          (wb_valid),
     .write_address        (wb_address),
     .write_buffer         (wb_buffer),
@@ -632,6 +637,7 @@ module dewberry_gru #(
   gru_state_out u_state_out (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .start           (out_start),
     .start_buffer    (out_start_buffer),
     .start_hidden    (out_start_hidden),

@@ -3,6 +3,7 @@
 module gru_frame_loader (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic [63:0] frame_in_data,
   input  logic        frame_in_valid,
@@ -122,7 +123,18 @@ module gru_frame_loader (
   // Write a row word into the array
   // Blocks alternate between row and column orientation, so a word of the
   // next block lands exactly on the bytes the drain has already read.
-  always_ff @(posedge clk) begin
+  // The array is clocked only when a data word arrives: on the workload that is
+  // under 1% of cycles, and its 512 registers would otherwise take every clock edge.
+  logic cells_clk;
+
+  gru_clock_gate u_cells_gate (
+    .clk       (clk),
+    .enable    (data_accept),
+    .scan_en   (scan_en),
+    .gated_clk (cells_clk)
+  );
+
+  always_ff @(posedge cells_clk) begin
     for (int a = 0; a < 8; a++) begin
       for (int b = 0; b < 8; b++) begin
         if (data_accept & ~fill_transposed & (fill_slot == 3'(a)))
@@ -196,7 +208,17 @@ module gru_frame_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The memory write word is clocked only while the drain runs, and holds otherwise
+  logic write_clk;
+
+  gru_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (drain_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     mem_write_buffer <= drain_buffer;
     mem_write_address <= {drain_block, drain_index};
     for (int s = 0; s < 8; s++) begin

@@ -4,6 +4,7 @@ module gru_frame_store (
   input  logic        clk,
   input  logic        reset,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        mem_write_valid,
   input  logic        mem_write_buffer,
@@ -32,6 +33,7 @@ module gru_frame_store (
     .clk        (clk),
     .reset      (reset),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (write_select[0] | read_select[0]),
     .write      (write_select[0]),
     .address    (write_select[0] ? mem_write_address : read_address),
@@ -43,6 +45,7 @@ module gru_frame_store (
     .clk        (clk),
     .reset      (reset),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (write_select[1] | read_select[1]),
     .write      (write_select[1]),
     .address    (write_select[1] ? mem_write_address : read_address),

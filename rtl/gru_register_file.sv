@@ -5,6 +5,7 @@ module gru_register_file #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   input  logic                  request,
   input  logic                  request_write,
@@ -141,8 +142,17 @@ module gru_register_file #(
     core_in_reset <= reset;
   end
 
-  // Configuration
-  always_ff @(posedge clk) begin
+  // Configuration, clocked only at reset and on a register write
+  logic config_clk;
+
+  gru_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (reset | write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       size_hidden <= 10'd128;
       size_input <= 9'd128;
@@ -184,8 +194,17 @@ module gru_register_file #(
     end
   end
 
-  // Count ended active steps
-  always_ff @(posedge clk) begin
+  // Count ended active steps, clocked only at reset and at a step's end
+  logic count_clk;
+
+  gru_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (reset | step_end),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (reset)
       step_count <= 32'd0;
     else if (step_end)
@@ -193,7 +212,17 @@ module gru_register_file #(
   end
 
   // Utterance queues, a write wins over a pop
-  always_ff @(posedge clk) begin
+  // Clocked only at reset, on a register write and on a pop
+  logic queue_clk;
+
+  gru_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (reset | write_enable | (queue_pop != 8'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (reset) begin
       queue_valid <= 8'd0;
       queue_length <= '0;

@@ -5,6 +5,7 @@ module gru_sequencer #(
 ) (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   input  logic [3:0]        steps_written,
   input  logic              restart,
@@ -182,8 +183,18 @@ module gru_sequencer #(
   end
 
   // Copy the step's settings
-  always_ff @(posedge clk) begin
-    if (step_begin) begin
+  // Step settings, clocked only when a step begins
+  logic step_clk;
+
+  gru_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_begin),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    begin
       step_rows <= frame_active;
       step_start_rows <= frame_start;
       step_frame_buffer <= frame_buffer;
@@ -197,8 +208,18 @@ module gru_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (begin_active) begin
+  // Row sets of the steps in flight, clocked only when an active step begins
+  logic end_clk;
+
+  gru_clock_gate u_end_gate (
+    .clk       (clk),
+    .enable    (begin_active),
+    .scan_en   (scan_en),
+    .gated_clk (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    begin
       end_rows[started_count[1:0]] <= frame_active;
       end_start_rows[started_count[1:0]] <= frame_start;
       end_buffer[started_count[1:0]] <= ~state_buffer;
@@ -382,8 +403,18 @@ module gru_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wb_done) begin
+  // Row sets of the ended step, clocked only when its state is written
+  logic update_clk;
+
+  gru_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (wb_done),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    begin
       update_rows <= end_rows[ended_count[1:0]];
       update_start <= end_start_rows[ended_count[1:0]];
       out_start_buffer <= end_buffer[ended_count[1:0]];
@@ -392,7 +423,17 @@ module gru_sequencer #(
   end
 
   // Update the utterance counts of the ended step
-  always_ff @(posedge clk) begin
+  // Clocked only at reset and on the update
+  logic remaining_clk;
+
+  gru_clock_gate u_remaining_gate (
+    .clk       (clk),
+    .enable    (reset | count_update),
+    .scan_en   (scan_en),
+    .gated_clk (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
     if (reset) begin
       remaining <= '0;
     end else if (count_update) begin

@@ -4,6 +4,7 @@ module gru_sram_256x64 (
   input  logic         clk,
   input  logic         reset,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -14,11 +15,22 @@ module gru_sram_256x64 (
   logic         macro_enable;
   logic [63:0] macro_data;
   logic         read_pending;
+  logic         macro_clk;
+  logic         read_clk;
 
   assign macro_enable = enable & ~test_mode;
 
+  // Clock the macro only in cycles with an access. Its clock pin costs 1.345 pJ on each
+  // edge, so a free-running clock would cost 3.0 mW a macro whatever the access rate.
+  gru_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (macro_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (write),
     .addr_in (address),
@@ -34,9 +46,15 @@ module gru_sram_256x64 (
       read_pending <= macro_enable & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending)
-      read_data <= macro_data;
+  gru_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module gru_state_out (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic         start_buffer,
@@ -105,11 +106,27 @@ module gru_state_out (
   end
 
   // Store returned words
-  always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      entry_data[write_pointer] <= read_data;
-      entry_last[write_pointer] <= last_delay[1];
+  // Each entry is clocked only when a word returns into it: on the workload that is
+  // under 1% of cycles.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] data;
+    logic         last;
+
+    gru_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (read_data_valid & (write_pointer == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= read_data;
+      last <= last_delay[1];
     end
+
+    assign entry_data[e] = data;
+    assign entry_last[e] = last;
   end
 
   assign load = (count != 2'd0) & (~state_out_valid | state_out_ready);
@@ -146,9 +163,17 @@ module gru_state_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load)
-      state_out_data <= upper_half ? entry_data[read_pointer][127:64] : entry_data[read_pointer][63:0];
+  logic data_clk;
+
+  gru_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    state_out_data <= upper_half ? entry_data[read_pointer][127:64] : entry_data[read_pointer][63:0];
   end
 
   assign sent = state_out_valid & state_out_ready & state_out_last;

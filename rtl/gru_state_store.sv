@@ -4,6 +4,7 @@ module gru_state_store (
   input  logic         clk,
   input  logic         reset,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         write_valid,
   input  logic [8:0]   write_address,
@@ -50,12 +51,20 @@ module gru_state_store (
       write_pending <= write_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_memory <= {write_buffer, write_address[8]};
-      write_word <= write_address[7:0];
-      write_word_data <= write_data;
-    end
+  // Clocked only on a write: 128 state words a step, 0.5% of the workload's cycles
+  logic write_clk;
+
+  gru_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_memory <= {write_buffer, write_address[8]};
+    write_word <= write_address[7:0];
+    write_word_data <= write_data;
   end
 
   // Grant state-out only on a memory that neither the feed nor the write uses
@@ -90,6 +99,7 @@ module gru_state_store (
     .clk        (clk),
     .reset      (reset),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (memory_enable[0]),
     .write      (memory_write[0]),
     .address    (memory_address[0]),
@@ -101,6 +111,7 @@ module gru_state_store (
     .clk        (clk),
     .reset      (reset),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (memory_enable[1]),
     .write      (memory_write[1]),
     .address    (memory_address[1]),
@@ -112,6 +123,7 @@ module gru_state_store (
     .clk        (clk),
     .reset      (reset),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (memory_enable[2]),
     .write      (memory_write[2]),
     .address    (memory_address[2]),
@@ -123,6 +135,7 @@ module gru_state_store (
     .clk        (clk),
     .reset      (reset),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (memory_enable[3]),
     .write      (memory_write[3]),
     .address    (memory_address[3]),

@@ -45,6 +45,11 @@ reason = "test controls, held constant in every mode"
 [power]
 workload = "test=workload"
 
+# Release 1.1: power at TT on the workload at least 10% below release 1.0.1's 96.0 mW
+[[goal]]
+figure = "power_mw"
+max = 86.4
+
 # Test controls change only between shift and capture, so they take a short outside delay
 [[timing.port]]
 name = "scan_en"

@@ -74,21 +74,66 @@ proc group_middle {group} {
   return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
+# Size a leaf driver by its load
+# Each leaf group's load is estimated as its sinks' clock-pin capacitance plus a wire
+# that grows with the group's span and the square root of its sink count. A size list
+# pairs each master with the largest load that it takes, in fF, smallest first, so
+# every leaf stage works at about the same effort: small groups get small drivers, which
+# load the tree above them less, and the leaf delays stay close.
+proc group_load {group} {
+  set pins 0.0
+  foreach sink $group {
+    set master [[[lindex $sink 0] getInst] getMaster]
+    set pins [expr {$pins + ([$master isBlock] ? $::env(CLOCK_MACRO_PIN_FF) : $::env(CLOCK_REGISTER_PIN_FF))}]
+  }
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set wire [expr {$span * (1.0 + sqrt([llength $group]) / 2.0)}]
+  return [expr {$pins + $wire * $::env(CLOCK_WIRE_FF_PER_UM)}]
+}
+proc sized_master {sizes load} {
+  foreach {name limit} [string map {: " "} $sizes] {
+    if {$load <= $limit} {
+      break
+    }
+  }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 37 "no master $name in the clock sizes"
+  }
+  return $master
+}
+array set ::sized {}
+proc count_size {master} {
+  set name [$master getName]
+  if {![info exists ::sized($name)]} {
+    set ::sized($name) 0
+  }
+  incr ::sized($name)
+}
+
 set fanout $::env(CLOCK_LEAF_FANOUT)
 set span [expr {int($::env(CLOCK_LEAF_SPAN) * $dbu)}]
-set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
 
-# Give each SRAM clock pin a leaf buffer of its own
+# Give each SRAM clock pin on the root net a leaf buffer of its own
 # The builder would put the SRAMs on a macro tree that lands well before the registers.
 # With a buffer at the pin, each SRAM sits one leaf stage below the tree like a register.
+# An SRAM behind its own clock gate already has that gate as its leaf driver.
 set clk_root [$block findNet clk_root]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clk_root} {
+    continue
+  }
   lassign [$pin getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $leaf_master "[$inst getName]_clock_buffer"]
+  set master [sized_master $::env(CLOCK_LEAF_SIZES) [group_load [list [list $pin $x $y]]]]
+  count_size $master
+  set buffer [odb::dbInst_create $block $master "[$inst getName]_clock_buffer"]
   set net [odb::dbNet_create $block "[$inst getName]_clock"]
   $net setSigType CLOCK
   $pin disconnect
@@ -97,14 +142,6 @@ foreach inst [$block getInsts] {
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-}
-
-# Swap the clock gates to the leaf drive
-set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    $gate swapMaster $gate_master
-  }
 }
 
 # Split each clock gate into compact copies
@@ -123,8 +160,11 @@ foreach gate [$block getInsts] {
   set groups [leaf_groups $sinks $fanout $span]
   set part 0
   foreach group $groups {
+    set gate_master [sized_master $::env(CLOCK_GATE_SIZES) [group_load $group]]
+    count_size $gate_master
     if {$part == 0} {
       set copy $gate
+      $copy swapMaster $gate_master
     } else {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split$part"]
       foreach pin {CLK ENA SE} {
@@ -163,7 +203,9 @@ foreach port {clk axi_clk} {
   }
   set index 0
   foreach group [leaf_groups $sinks $fanout $span] {
-    set buffer [odb::dbInst_create $block $leaf_master "${port}_leaf_$index"]
+    set master [sized_master $::env(CLOCK_LEAF_SIZES) [group_load $group]]
+    count_size $master
+    set buffer [odb::dbInst_create $block $master "${port}_leaf_$index"]
     set net [odb::dbNet_create $block "${port}_leaf_net_$index"]
     $net setSigType CLOCK
     foreach sink $group {
@@ -227,6 +269,9 @@ if {[llength $enables]} {
   }
 }
 puts "pre_cts: [llength $copies] clock gate copies, test enables on $index leaf buffers"
+foreach name [lsort [array names ::sized]] {
+  puts "pre_cts: $::sized($name) leaf drivers of $name"
+}
 
 # Limit the fanout of the tree's own buffers
 # The builder takes the leaf fanout of its H-tree and of its sink clusters from the

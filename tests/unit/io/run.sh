@@ -16,6 +16,19 @@ if ! grep -q 'mem\[addr_in\] <= wd_in;' fakeram_256x64.v; then
   exit 1
 fi
 
+# Behavioural model of the kit's clock gate, which the RTL instantiates
+# The latch is an always_latch with a blocking assignment, as in the datapath bench:
+# Verilator then orders the gated clock with its source, and a gated register samples
+# the values from before the edge.
+cat > icg_model.sv <<'MODEL'
+module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic open;
+  always_latch if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+MODEL
+gate=("$rtl/gru_clock_gate.sv" icg_model.sv)
+
 failures=0
 
 build_bench() {
@@ -51,7 +64,7 @@ run_bench() {
 }
 
 # Frame loader with the frame store
-if build_bench tb_frame_loader "$rtl/gru_frame_loader.sv" "$rtl/gru_frame_store.sv" \
+if build_bench tb_frame_loader "${gate[@]}" "$rtl/gru_frame_loader.sv" "$rtl/gru_frame_store.sv" \
     "$rtl/gru_sram_256x64.sv" fakeram_256x64.v "$root/tests/unit/io/tb_frame_loader.sv"; then
   run_bench tb_frame_loader pass +seed=1
   run_bench tb_frame_loader pass +seed=2
@@ -59,14 +72,14 @@ if build_bench tb_frame_loader "$rtl/gru_frame_loader.sv" "$rtl/gru_frame_store.
 fi
 
 # State-out
-if build_bench tb_state_out "$rtl/gru_state_out.sv" "$root/tests/unit/io/tb_state_out.sv"; then
+if build_bench tb_state_out "${gate[@]}" "$rtl/gru_state_out.sv" "$root/tests/unit/io/tb_state_out.sv"; then
   run_bench tb_state_out pass +seed=1
   run_bench tb_state_out pass +seed=2
   run_bench tb_state_out fail +seed=1 +corrupt=1
 fi
 
 # AXI slave with the register file
-if build_bench tb_axi_registers "$rtl/gru_pkg.sv" "$rtl/gru_axi_slave.sv" "$rtl/gru_register_file.sv" \
+if build_bench tb_axi_registers "${gate[@]}" "$rtl/gru_pkg.sv" "$rtl/gru_axi_slave.sv" "$rtl/gru_register_file.sv" \
     "$root/tests/unit/io/tb_axi_registers.sv"; then
   run_bench tb_axi_registers pass +seed=1
   run_bench tb_axi_registers pass +seed=2

@@ -118,6 +118,7 @@ module tb_axi_registers;
   gru_register_file dut_registers (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (1'b0),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),

@@ -32,9 +32,15 @@ module tb_frame_loader;
 
   always #0.5 clk = ~clk;
 
+  // The stimulus processes wait on the clock and drive the inputs 10 ps after each
+  // edge. Verilator resumes such a process before it evaluates the clocks that the
+  // design's clock gates derive from clk, so an input driven at the edge itself would
+  // reach a gated register early.
+
   gru_frame_loader dut_loader (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (1'b0),
     .frame_in_data     (frame_in_data),
     .frame_in_valid    (frame_in_valid),
     .frame_in_ready    (frame_in_ready),
@@ -57,6 +63,7 @@ module tb_frame_loader;
   gru_frame_store dut_store (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (1'b0),
     .test_mode         (1'b0),
     .mem_write_valid   (mem_write_valid),
     .mem_write_buffer  (mem_write_buffer),
@@ -135,13 +142,13 @@ module tb_frame_loader;
   task automatic send_word(logic [63:0] word);
     while ($urandom_range(1, 100) > valid_percent)
       @(posedge clk);
-    frame_in_valid <= 1'b1;
-    frame_in_data <= word;
+    frame_in_valid <= #0.01 1'b1;
+    frame_in_data <= #0.01 word;
     do
       @(posedge clk);
     while (!frame_in_ready);
-    frame_in_valid <= 1'b0;
-    frame_in_data <= 'x;
+    frame_in_valid <= #0.01 1'b0;
+    frame_in_data <= #0.01 'x;
   endtask
 
   task automatic send_frame(frame_t frame);
@@ -165,9 +172,9 @@ module tb_frame_loader;
   // Act as the sequencer: take, wait, read back and release
   task automatic release_oldest();
     @(posedge clk);
-    frame_release <= 1'b1;
+    frame_release <= #0.01 1'b1;
     @(posedge clk);
-    frame_release <= 1'b0;
+    frame_release <= #0.01 1'b0;
     held_by_sequencer--;
   endtask
 
@@ -208,9 +215,9 @@ module tb_frame_loader;
         fail($sformatf("frame_start %h, expected %h", frame_start, frame.start & frame.active));
       if (frame_buffer !== expected_buffer)
         fail($sformatf("frame_buffer %0d, expected %0d", frame_buffer, expected_buffer));
-      frame_take <= 1'b1;
+      frame_take <= #0.01 1'b1;
       @(posedge clk);
-      frame_take <= 1'b0;
+      frame_take <= #0.01 1'b0;
       held_by_sequencer++;
 
       // Release the previous frame early, as an overlapping step would
@@ -226,13 +233,13 @@ module tb_frame_loader;
         continue;
 
       for (int k = 0; k < frame.size && frame.active != 8'h00; k++) begin
-        read_valid <= 1'b1;
-        read_buffer <= expected_buffer;
-        read_address <= 8'(k);
+        read_valid <= #0.01 1'b1;
+        read_buffer <= #0.01 expected_buffer;
+        read_address <= #0.01 8'(k);
         expected_reads.push_back(frame.words[k]);
         @(posedge clk);
       end
-      read_valid <= 1'b0;
+      read_valid <= #0.01 1'b0;
       repeat (3)
         @(posedge clk);
 
@@ -312,7 +319,7 @@ module tb_frame_loader;
     frame_t frame;
     wait (loader_empty);
     @(posedge clk);
-    input_size <= 9'(size);
+    input_size <= #0.01 9'(size);
     @(posedge clk);
     for (int n = 0; n < count; n++) begin
       frame = make_frame(random_active(), size);
@@ -333,15 +340,15 @@ module tb_frame_loader;
   endtask
 
   task automatic do_reset(int cycles);
-    reset <= 1'b1;
+    reset <= #0.01 1'b1;
     repeat (cycles)
       @(posedge clk);
-    frame_in_valid <= 1'b0;
+    frame_in_valid <= #0.01 1'b0;
     sent_frames.delete();
     expected_reads.delete();
     headers_accepted <= 0;
     releases <= 0;
-    reset <= 1'b0;
+    reset <= #0.01 1'b0;
     @(posedge clk);
     if (frame_available || !loader_empty || mem_write_valid)
       fail("loader not idle after reset");
@@ -389,20 +396,20 @@ module tb_frame_loader;
         repeat (5) begin
           repeat ($urandom_range(20, 200))
             @(posedge clk);
-          size_pending <= 1'b1;
+          size_pending <= #0.01 1'b1;
           repeat ($urandom_range(20, 200))
             @(posedge clk);
-          size_pending <= 1'b0;
+          size_pending <= #0.01 1'b0;
         end
       end
     join
-    size_pending <= 1'b0;
+    size_pending <= #0.01 1'b0;
     drain_all();
 
     // Streaming rate with eight rows
     $display("phase: eight rows at one word a cycle");
     wait (loader_empty);
-    input_size <= 9'd256;
+    input_size <= #0.01 9'd256;
     @(posedge clk);
     gap_cycles <= 0;
     check_streaming = 1'b1;
@@ -417,7 +424,7 @@ module tb_frame_loader;
 
     // Reset in mid-frame, then a frame in the first cycle after it
     $display("phase: reset in mid-frame");
-    input_size <= 9'd128;
+    input_size <= #0.01 9'd128;
     fork
       begin
         frame = make_frame(8'h5a, 128);

@@ -27,6 +27,7 @@ module tb_state_out;
   gru_state_out dut (
     .clk             (clk),
     .reset           (reset),
+    .scan_en           (1'b0),
     .start           (start),
     .start_buffer    (start_buffer),
     .start_hidden    (start_hidden),
