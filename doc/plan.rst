@@ -347,6 +347,53 @@ The scan enable and the test mode each have a buffered tree of their own, built 
 
 The scan chains are stitched by location before the tree exists. After it, each chain keeps its flip-flops, but the flip-flops on one leaf are made consecutive, so most shift paths start and end on one leaf and need no hold buffer. Every input and output port except the two clocks has a buffer next to its pin. The flow buffers its ports before the chains exist, so the stitching step buffers the scan ports itself, and each chain reaches its ``scan_in`` and ``scan_out`` pins through a port buffer.
 
+Power
+-----
+
+Power is judged at TT on the workload, the bench's sustained run at H = X = 128 with clk at 0.888 ns, from the activity of the final netlist and its extracted parasitics. Release 1.0.1 takes 96.0 mW there and release 1.1 is held to at most 86.4 mW. The figure is the sum of these groups (release 1.0.1's database, and release 1.1's estimate at the clock tree in run ``dcsram``, in mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0.1
+     - 1.1 estimate
+     - What sets it
+   * - SRAM macros, specification's flat power
+     - 22.00
+     - 22.00
+     - 3.5 mW for each 256x128 and 2.0 mW for each 256x64, fixed by the limits
+   * - SRAM macros, Liberty
+     - 25.27
+     - 7.23
+     - 1.345 pJ on each clock edge and 1.03 mW of leakage. Each macro is clocked only in cycles with an access: one read a cycle in all for the activations, and 12,544 weight words written and read a step, so a frame memory and a low state memory are clocked in 25% of cycles, a high state memory (unused at H = 128) in none and a weight memory in 51%
+   * - Clock tree buffers and inverters
+     - 17.30
+     - 8.01
+     - the builder's SLVT BUFx12 above the leaves, the leaf buffers of the free-running registers and the delay pads on early leaves
+   * - Clock gates
+     - 3.73
+     - 2.01
+     - one ICG copy for each compact group of gated registers; each copy's clock pin toggles in every cycle
+   * - Register clock pins
+     - 7.98
+     - 5.21
+     - 1.15 uW for each register that takes every edge; about 2,060 are left, and the gated ones cost their gate's enable duty
+   * - Registers, other than clock pins
+     - 4.80
+     - 4.40
+     - data changes
+   * - Combinational logic
+     - 14.85
+     - 14.56
+     - the MAC array's multipliers and adders, which work in 99.3% of cycles, and the gate unit
+   * - Total
+     - 95.93
+     - 63.41
+     -
+
+The 1.0.1 column is ``make power-report`` on the signed-off database (96.03 mW in the sign-off command's power check); the 1.1 column is the same script on the clock-tree database of run ``dcsram`` with placement parasitics and the activity of its netlist, a method that gives 96.07 mW on release 1.0.1's clock-tree database (runs/power.rst).
+
 Throughput
 ----------
 
@@ -364,4 +411,4 @@ The RTL was frozen as of commit 10106d8, the last change to ``rtl/`` of release 
 
 Changes after the freeze:
 
-- Release 1.1, clock gating for power (the power report of release 1.0.1, runs/power.rst). Each SRAM wrapper clocks its macro through a clock gate enabled by the chip enable, because the macro's clock pin costs 1.345 pJ on each edge and the eight macros took 24.2 mW on the workload, 18.1 mW of it in cycles with no access; and it clocks its read-data register through a gate enabled by the read's return. The frame loader's transpose array and memory write word, state-out's three returned words and its output word, the state store's write word, the register file's configuration, queues and step count, and the sequencer's step settings, row sets and utterance counts each get a clock gate enabled by their write condition (with the core reset where they reset), because these registers changed in under 1% of the workload's cycles yet took every clock edge. The RTL freeze moves to the commit that makes these changes; the function at the ports is unchanged, and the bench and unit benches pass.
+- Release 1.1, clock gating for power (the power report of release 1.0.1, runs/power.rst). Each SRAM wrapper clocks its macro through a clock gate enabled by the chip enable, because the macro's clock pin costs 1.345 pJ on each edge and the eight macros took 24.2 mW on the workload, 18.1 mW of it in cycles with no access; and it clocks its read-data register through a gate enabled by the read's return. The frame loader's transpose array and memory write word, state-out's three returned words and its output word, the state store's write word, the register file's configuration, queues and step count, and the sequencer's step settings, row sets and utterance counts each get a clock gate enabled by their write condition (with the core reset where they reset), because these registers changed in under 1% of the workload's cycles yet took every clock edge. The RTL freeze moves to e11eb72, the commit that makes these changes; the function at the ports is unchanged, and the bench and unit benches pass.

@@ -326,3 +326,53 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers, 0 deck markers
      - 119,005 placed cells
      - signoff.rst
+   * - gating, clock tree
+     - e11eb72 RTL, SRAM gates as ICGx5 (clean synthesis to clock tree)
+     - clock tree, repaired; 63.3 mW estimated
+     - +0.9
+     - 0
+     - -0.6
+     - not routed
+     - not routed
+     - 116,065 cells at synthesis
+     - power.rst
+   * - gating, global route
+     - as above
+     - global route, repaired
+     - +0.1
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     -
+     - power.rst
+   * - uniform, clock tree
+     - gating's placement, every gate ICGx5
+     - stopped in the repair after the tree, at -46 ps and not converging
+     - -46
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - power.rst
+   * - dcsram, clock tree
+     - e11eb72 (gating's placement)
+     - clock tree, repaired; 63.4 mW estimated; clk largest insertion 341.8 ps, skew 62.7 ps
+     - +0.04
+     - 0
+     - +9.1
+     - not routed
+     - not routed
+     -
+     - power.rst
+   * - dcsram, global route
+     - as above
+     - global route, repaired; detailed route started
+     - -0.8
+     -
+     - +10.0
+     - 0
+     - not routed
+     -
+     - power.rst

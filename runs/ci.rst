@@ -192,6 +192,15 @@ load average near 32 on 15 cores. It passed in 52 minutes 1 second (3,121 s, exi
 within the limit of 180 minutes, but under that load far over the aim of 20, which the
 earlier rehearsals on a quieter machine met or came near.
 
+A rehearsal on a clean clone of e11eb72 (the RTL and clock tree of release 1.1), with an
+empty HOME and a copy of the shared folder beside it, ran beside the clock-tree and
+global-route stages of runs ``gating`` and ``dcsram`` and three drc runs (load average
+11 to 13 on 15 cores). It passed in 29 minutes 43 seconds (exit status 0): the model and
+table checks, both unit benches (the I/O bench with its new clock-gate model and input
+timing), ``signoff run --only lock,design,bench,mutants,coverage`` (lock 3 of 3, design
+14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2), the flow through global
+placement with its checks, and ``signoff run --early``.
+
 Not checked
 -----------
 

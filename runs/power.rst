@@ -228,3 +228,90 @@ every cycle: its 16.1 mW serves the function. The weight chain's registers (0.50
 per cycle) follow ``weight_in`` in every cycle, valid or not, because the chain must
 drive ``weight_out_*`` exactly two cycles after ``weight_in_*`` (specification, Weight
 chain), and the bench compares the chain's data in every cycle; they stay as they are.
+
+Release 1.1: runs at the clock tree and global route
+----------------------------------------------------
+
+Each idea was judged at the clock tree with the workload's activity before any detailed
+route. The estimate uses the same two steps as the report: the sign-off command's power
+check is run on the clock-tree database (``signoff run`` with a copy of the configuration
+whose ``odb`` is ``4_cts.odb``, ``--only power``, its own ``--out``), which simulates that
+netlist on the workload and writes its pin activity before it stops at extraction
+("extraction found no routed net"); then ``make power-report`` with ``POWER_SPEF=`` on
+that database, which estimates the wires from the placement. On release 1.0.1's own
+clock-tree database (run ``repeat``, 4_cts.odb) the method gives 96.07 mW against the
+signed-off 96.03 mW.
+
+**Run gating** (the RTL and clock tree of e11eb72 with the SRAM gates sized like the
+register gates, ICGx5 LVT; a clean synthesis, floorplan and placement in its own build
+folder). Synthesis maps 116,065 cells (119,259 in release 1.0.1), since the gated banks
+lose their hold multiplexers. Before the tree 1,961 ``clk`` registers are free-running
+(4,524 in release 1.0.1) and get 212 leaf buffers (593), and the gates are split into
+1,256 copies (1,009): 286 ICGx2, 374 ICGx3, 371 ICGx4 and 225 ICGx5, and 79 BUFx2, 74
+BUFx3, 52 BUFx4, 16 BUFx5 and one BUFx6f leaf buffers. The builder made 257 buffers (306)
+and the balance 218 delay pads (230). The placed database passes the CI checks of both
+modes, the floorplan check (78 checks) and ``signoff run --early`` (4 passed).
+
+Estimate at the clock tree, in mW (release 1.0.1 in brackets): SRAM Liberty 7.23
+(25.27), tree 7.88 (17.30), clock gates 1.99 (3.73), register clock pins 5.21 (7.98),
+other register power 4.40 (4.80), combinational logic 14.59 (14.85), flat SRAM power
+22.00: **63.30 mW** (96.07). Each SRAM's clock now takes one edge in each cycle with an
+access (0.251 for a frame memory, 0.253 for a low state memory, 0 for a high one, 0.514
+for a weight memory). In the tree the builder's 260 SLVT BUFx12 take 5.43 mW, the 218
+pads 0.86 mW and the 222 leaf buffers 1.24 mW.
+
+Clock check at SS on its clock-tree database: ``clk`` mean 299.5 ps, skew 75.8 ps,
+largest 354.7 ps at a weight SRAM's clock pin, over the 350 ps limit; the eight SRAM
+clock pins lie between 286.5 and 354.7 ps, behind the 99th percentile of the registers
+(335.2 ps), because an LVT ICGx5 drives each 25 fF SRAM clock pin. The registers' mean
+arrival is the same within 12 ps for every leaf size, so the sizes by load are kept and
+only the SRAM gates change (run ``dcsram``). Its timing repair after the tree needed
+about 1,500 passes on one path, from the weight chain's ``word_first`` through the
+framer and the column feed to the weight buffer's ``queue_head``, and ended at +0.9 ps
+setup and -0.6 ps hold. Global route: no overflow (19.3% usage), setup +0.1 ps at SS,
+hold +10.0 ps at FF and +25.2 ps at SS (``make check-groute``, 0 failed).
+
+**Run uniform** (every gate copy ICGx5, leaf buffers BUFx4, BUFx5 and BUFx8, from run
+gating's placement) was stopped in its timing repair after the tree, at -46 ps and not
+converging; run gating's arrivals by leaf size had answered its question.
+
+**Run dcsram** (run gating's placement with the clock tree of the committed flow: the
+eight SRAM gates SLVT ICGx8DC, every other leaf driver as in run gating). Clock check at
+SS on its clock-tree database (``make check-clock``, 9 checks, 0 failed): ``clk`` mean
+300.1 ps, largest 341.8 ps at a register, skew 62.7 ps; the SRAM clock pins lie between
+283.7 and 331.1 ps; ``axi_clk`` mean 304.8 ps, skew 9.6 ps, 4.7 ps after the ``clk``
+mean. Release 1.0.1 (run ``order``): ``clk`` mean 294.1 ps, largest 333.6 ps, skew 60.3
+ps. The builder made 257 buffers and the balance 232 pads; 17 leaves end more than 35 ps
+after the mean. Timing repair after the tree again took about 1,500 passes on the
+``queue_head`` path and ended at +0.04 ps setup and +9.1 ps hold.
+
+Estimate at the clock tree, in mW: SRAM Liberty 7.23, tree 8.01, clock gates 2.01,
+register clock pins 5.21, other register power 4.40, combinational logic 14.56, flat SRAM
+power 22.00: **63.41 mW**, 32.6 mW (34%) below release 1.0.1's 96.07 mW by the same
+method. The tree and the gates together take 10.02 mW against 21.03 mW in release 1.0.1
+by this count (13.4 mW when summed by cell kind instead of by tracing the network),
+above the 9 mW aimed at: of the tree's 8.01 mW, the
+builder's 260 SLVT BUFx12 take 5.46 mW, the 232 pads 0.93 mW, the 222 leaf buffers 1.24
+mW and 104 dummy loads 0.34 mW; the 1,248 register gates take 1.96 mW and the eight SRAM
+gates 0.05 mW.
+
+Global route: no overflow (19.3% usage); setup -0.8 ps at SS, hold +10.0 ps at FF and
++19.0 ps at SS (``make check-groute``: the setup item fails against its 0 ps limit;
+release 1.0.1 had +0.4 ps here, and its ECO stage on the routed database ended at +21.0
+ps). Detailed routing, the ECO stage and the final database of run dcsram were started
+at once from this database.
+
+Ideas not taken
+---------------
+
+- LVT buffers in the builder's tree: the LVT BUFx12 spends about 15 to 25% less internal
+  energy than the SLVT one, which would take about 1 mW off the builder's 5.46 mW, but
+  it is 12 to 14% slower, which on four to five levels adds about 15 ps to every
+  insertion delay. With the largest ``clk`` insertion at 341.8 ps against the 350 ps
+  limit, this was not tried.
+- Fewer gate copies for gates that are seldom open: a single gate with leaf buffers below
+  it would save each copy's clock pin, but puts its registers a stage deeper than the
+  rest of the tree. Not tried.
+- Operand holding: the MAC array's operand registers are behind gates open 99.3% of
+  cycles, and the weight chain must follow ``weight_in`` in every cycle, so the report
+  shows no data toggling while its valid is low that a hold would remove.

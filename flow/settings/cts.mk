@@ -10,7 +10,7 @@
 # smallest size whose load limit (fF) covers it. The registers' gates and buffers are
 # LVT; ICGx2 to ICGx5 share a 2.27 fF clock pin, so the small sizes cost the tree nothing
 # more. Only an SRAM's gate, with its 25 fF clock pin, takes SLVT ICGx8DC, which keeps the
-# SRAM clock pins from landing behind the registers (run trial 1: 354.7 ps on ICGx5).
+# SRAM clock pins from landing behind the registers (run `gating`: 354.7 ps on ICGx5).
 # The builder then balances the leaf inputs. Afterwards the chains are ordered by leaf,
 # early leaves are padded, late ones are counted, and axi_clk is delayed onto the clk
 # mean (post_cts.tcl).

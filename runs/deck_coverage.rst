@@ -1,0 +1,69 @@
+Deck coverage
+=============
+
+The sign-off command's drc check runs the kit's KLayout deck on 110 of the block's 550
+windows (the die cut into 25 by 22 windows of about 9.6 um by 9.8 um), and ``--seed``
+draws others. ``scripts/drc_windows.py`` finds each drawn window from the cell layers of
+its clip (drc/windowK.gds), and lists the windows judged by each seed, the markers outside
+the stock rules, and the windows that no seed judged. Windows fully inside the notch of
+the L hold no cell and are marked n.
+
+Release 1.0.1's GDS, seeds 1 to 3
+---------------------------------
+
+Run ``repeat``'s GDS (equal to run ``order``'s), ``signoff run signoff/dewberry_gru.toml
+--only drc --seed N -j 2 --out ...`` for N = 1, 2, 3, side by side, about 73 minutes
+each. Each passed with no marker outside the stock rules. This is a first look before the
+release 1.1 GDS exists; the record that the release needs is a full cover on that GDS,
+which has not run yet.
+
+Output of ``scripts/drc_windows.py 241.056 214.65 25 22`` on the three folders::
+
+    rel101_seed1: pass, 110 windows (110 not judged before), 0 markers outside the stock rules, 105697 stock markers
+          windows (column,row): 0,5 0,7 0,13 0,14 1,7 1,9 1,10 1,13 1,15 2,7 2,8 2,9 2,12 3,5
+          3,11 3,13 3,16 4,6 4,7 4,8 4,11 4,15 4,17 4,20 5,9 5,12 5,13 5,16 5,20 5,21 6,9 6,11
+          6,12 6,17 7,1 7,2 7,8 7,10 7,12 8,3 8,5 8,7 9,1 9,2 9,8 10,3 10,6 10,8 10,13 10,14
+          10,15 10,16 10,20 11,0 11,2 11,5 11,7 11,11 11,12 11,13 11,15 11,17 11,18 11,19 12,6
+          12,7 12,8 12,13 13,3 13,7 13,11 13,17 13,18 14,3 14,4 14,5 14,6 14,8 14,10 14,19
+          15,3 15,4 15,5 15,6 15,7 15,11 16,3 16,5 16,8 16,10 17,2 17,3 17,6 17,11 18,4 18,10
+          18,17 19,8 19,13 19,18 20,10 20,14 20,16 20,18 20,19 21,10 21,16 22,9 23,10 24,11
+    rel101_seed2: pass, 110 windows (76 not judged before), 0 markers outside the stock rules, 103496 stock markers
+          windows (column,row): 0,8 0,14 0,15 1,5 1,6 1,7 2,0 2,9 3,8 3,9 3,16 4,5 4,10 4,11
+          4,12 4,14 4,21 5,4 5,9 5,13 5,17 6,6 6,8 6,11 6,12 6,13 6,14 6,16 6,20 7,1 7,4 7,6
+          7,7 7,12 8,7 8,11 9,3 9,5 9,9 9,11 9,12 10,9 10,11 10,19 11,2 11,4 11,5 11,9 11,10
+          11,13 11,17 11,20 12,4 12,6 12,8 12,9 12,12 12,13 12,19 13,2 13,5 13,7 13,13 13,15
+          13,17 13,19 13,20 14,3 14,5 14,7 15,4 15,9 15,10 16,1 16,8 16,10 17,7 17,9 17,10
+          17,11 18,3 18,7 18,8 18,11 18,12 18,15 18,17 18,18 19,7 19,10 19,12 19,13 19,15
+          19,17 20,7 20,9 20,10 20,11 20,12 20,15 20,17 20,18 21,9 21,10 22,12 23,7 23,7 23,10
+          23,11 24,9
+    rel101_seed3: pass, 110 windows (42 not judged before), 0 markers outside the stock rules, 106843 stock markers
+          windows (column,row): 0,14 1,5 1,6 1,7 1,8 2,0 2,9 2,10 2,12 3,4 3,6 3,11 3,18 4,5
+          4,7 4,8 4,10 4,13 4,17 4,20 5,4 5,5 5,9 5,16 5,17 6,8 6,9 6,10 6,13 6,16 6,20 7,1
+          7,8 7,9 7,10 7,12 8,2 8,9 9,1 9,2 9,3 9,4 9,6 9,10 9,11 9,12 10,3 10,5 10,6 10,7
+          10,8 10,11 10,12 10,13 10,19 11,3 11,4 11,6 11,8 11,10 11,13 11,16 11,17 11,20 11,21
+          12,7 12,9 12,10 12,11 12,13 12,15 12,21 13,8 13,9 13,12 13,17 13,21 14,3 14,8 14,12
+          14,13 14,18 15,4 15,5 15,6 15,7 15,8 15,11 16,3 16,8 16,11 17,7 17,10 17,11 17,12
+          18,11 18,12 18,19 19,9 19,11 19,13 19,15 20,7 20,7 20,8 20,13 20,14 21,9 21,11 23,10
+    judged together: 228 of 550 windows
+    never judged: 322, of which 42 lie in the notch and hold no cell (marked n)
+          0,0 0,1 0,2 0,3 0,4 0,6 0,9 0,10 0,11 0,12 0,16 0,17 0,18 0,19 0,20 0,21 1,0 1,1 1,2
+          1,3 1,4 1,11 1,12 1,14 1,16 1,17 1,18 1,19 1,20 1,21 2,1 2,2 2,3 2,4 2,5 2,6 2,11
+          2,13 2,14 2,15 2,16 2,17 2,18 2,19 2,20 2,21 3,0 3,1 3,2 3,3 3,7 3,10 3,12 3,14 3,15
+          3,17 3,19 3,20 3,21 4,0 4,1 4,2 4,3 4,4 4,9 4,16 4,18 4,19 5,0 5,1 5,2 5,3 5,6 5,7
+          5,8 5,10 5,11 5,14 5,15 5,18 5,19 6,0 6,1 6,2 6,3 6,4 6,5 6,7 6,15 6,18 6,19 6,21
+          7,0 7,3 7,5 7,11 7,13 7,14 7,15 7,16 7,17 7,18 7,19 7,20 7,21 8,0 8,1 8,4 8,6 8,8
+          8,10 8,12 8,13 8,14 8,15 8,16 8,17 8,18 8,19 8,20 8,21 9,0 9,7 9,13 9,14 9,15 9,16
+          9,17 9,18 9,19 9,20 9,21 10,0 10,1 10,2 10,4 10,10 10,17 10,18 10,21 11,1 11,14 12,0
+          12,1 12,2 12,3 12,5 12,14 12,16 12,17 12,18 12,20 13,0 13,1 13,4 13,6 13,10 13,14
+          13,16 14,0 14,1 14,2 14,9 14,11 14,14 14,15 14,16 14,17 14,20 14,21 15,0 15,1 15,2
+          15,12 15,13 15,14 15,15 15,16 15,17 15,18 15,19 15,20 15,21 16,0 16,2 16,4 16,6 16,7
+          16,9 16,12 16,13 16,14 16,15 16,16 16,17 16,18 16,19 16,20 16,21 17,0 17,1 17,4 17,5
+          17,8 17,13 17,14 17,15 17,16 17,17 17,18 17,19 17,20 17,21 18,0 18,1 18,2 18,5 18,6
+          18,9 18,13 18,14 18,16 18,20 18,21 19,0n 19,1n 19,2n 19,3n 19,4n 19,5n 19,6n 19,14
+          19,16 19,19 19,20 19,21 20,0n 20,1n 20,2n 20,3n 20,4n 20,5n 20,6n 20,20 20,21 21,0n
+          21,1n 21,2n 21,3n 21,4n 21,5n 21,6n 21,7 21,8 21,12 21,13 21,14 21,15 21,17 21,18
+          21,19 21,20 21,21 22,0n 22,1n 22,2n 22,3n 22,4n 22,5n 22,6n 22,7 22,8 22,10 22,11
+          22,13 22,14 22,15 22,16 22,17 22,18 22,19 22,20 22,21 23,0n 23,1n 23,2n 23,3n 23,4n
+          23,5n 23,6n 23,8 23,9 23,12 23,13 23,14 23,15 23,16 23,17 23,18 23,19 23,20 23,21
+          24,0n 24,1n 24,2n 24,3n 24,4n 24,5n 24,6n 24,7 24,8 24,10 24,12 24,13 24,14 24,15
+          24,16 24,17 24,18 24,19 24,20 24,21

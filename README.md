@@ -6,7 +6,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 *Final layout of run `order` (RTL of 10106d8, flow scripts of b4bc5eb): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-**Sign-off.** The signed-off release is 1.0.1, commit dafe150. Run `repeat`, one `make signoff` from a clean checkout of d516d3d with an empty build folder, gave **SIGNOFF PASS (30 checks passed)** at its first verdict, and the block's own checks and the hand-off checks passed. It rebuilt every stage database of run `order` bit for bit, its views equal the committed ones, and its figures equal those recorded in runs/signoff.csv (runs/signoff.rst). It takes about six and a half hours on this machine (2.0 GHz). Work on release 1.1 (power recovery) is under way on main; until it is signed off, chip integration takes release 1.0.1. The checkout holds no tags.
+**Sign-off.** The signed-off release is 1.0.1, commit dafe150. Run `repeat`, one `make signoff` from a clean checkout of d516d3d with an empty build folder, gave **SIGNOFF PASS (30 checks passed)** at its first verdict, and the block's own checks and the hand-off checks passed. It rebuilt every stage database of run `order` bit for bit, its views equal the committed ones, and its figures equal those recorded in runs/signoff.csv (runs/signoff.rst). It takes about six and a half hours on this machine (2.0 GHz). Work on release 1.1 (power recovery) is under way on main: the RTL and clock tree of e11eb72 gate the SRAM clocks and the idle register banks and size each clock leaf driver by its load, estimated at 63.4 mW on the workload at the clock tree (run `dcsram`, runs/power.rst) against 96.0 mW. Release 1.1 has had no full run yet; until it is signed off, chip integration takes release 1.0.1. The checkout holds no tags.
 
 ## Releases
 
@@ -14,7 +14,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 |---|---|---|---|---|
 | 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
 | 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
-| 1.1 | not yet | | power recovery, in progress | |
+| 1.1 | not yet (RTL and clock tree at e11eb72) | `gating`, `dcsram` (clock tree and global route; detailed route started) | no full run yet | not yet built |
 
 ## Targets
 
@@ -40,6 +40,7 @@ Figures are from run `order`: the database of `make signoff` from a clean checko
 | Pair check | two abutted engines meet | setup +398.9 ps at SS; hold +71.4 ps at SS, +10.5 ps at FF, with 45 ps between the clock pins | `make check-pair`, `order`, e68771e |
 | Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size) | 119,259 at synthesis, 119,005 placed after routing | sign-off `synth_cells` and `placed_cells`, `order`, e68771e |
 | Outline | `die_area_um2` at most 51,743 | 51,742.7 | full sign-off, `order`, e68771e |
+| Power at TT on the workload | at most 86.4 mW from release 1.1 (goal `power_mw`) | 96.0 mW in release 1.0.1 (not judged then); release 1.1 estimated at 63.4 mW at the clock tree, not yet signed off | full sign-off, `order`, e68771e; `make power-report` on the clock tree of `dcsram`, e11eb72 |
 
 The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2. Sign-off reports the bounding box as `die_area_um2`.
 
@@ -47,7 +48,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 - Specification, interface and review table (doc/), with the second reading's cases C1 to C5 settled in the specification, the measured cell count derived in the specification (Size), and the test or run that covers each review case.
 - Bit-exact reference model with its self-test, activation tables and test-case generator (model/, tests/).
-- Full RTL at C = 4 (rtl/), frozen at 10106d8. Unit benches of the datapath and of the frame, state and AXI units (tests/unit/), and the top-level testbench of eleven runs (tb/).
+- Full RTL at C = 4 (rtl/), frozen at 10106d8 for release 1.0.1; the freeze moved to e11eb72 for release 1.1's clock gating, with its reason from the power report (specification, RTL freeze). Unit benches of the datapath and of the frame, state and AXI units (tests/unit/), and the top-level testbench of eleven runs (tb/).
 - Mutants: 29 of 30 and 18 of 20 are caught (bars 26 and 14). The three survivors left cannot be seen at the ports (tb/README.rst). Coverage is 99.92% of lines and 98.28% of branches (bar 90%), and runs in CI.
 - The flow from RTL to GDS in one `make signoff`: the designed L floorplan with one row pitch between stacked SRAMs, scan flip-flops on 16 chains, a port buffer at every port's pin, buffered trees for `scan_en` and `test_mode`, a leaf-level clock tree with slew repair after it (runs/clock_tree.rst), slew repair with a 20% margin at placement, after the tree and at global route, global and detailed routing on M1 to M7 with no router marker, an ECO stage on the routed database that swaps threshold voltage for setup, buffers nets whose extracted slew is over 300 ps, inserts delay cells for hold and routes again the nets whose VIA12 sits too near a cell's own V1, all routed incrementally (runs/route.rst, runs/signoff.rst), and the final database.
 - Timing: setup and hold met in `func` and `shift` at SS, TT and FF with extracted parasitics and 5% OCV, with 21.0 ps of setup at SS (runs/signoff.rst, runs/worst_paths.txt).
@@ -59,16 +60,18 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - The ECO stage's marker comparison: 0 markers after the ECO against 0 before on runs `pins`, `slew`, `cuts` and `order`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
 - Repeatability: the flow sorts pins, scan flops and clock sinks by name (612ac13), and run `repeat`, a clean `make signoff` of d516d3d, rebuilt every stage database of run `order` with the same SHA-1 and gave SIGNOFF PASS at its first verdict (runs/signoff.rst).
-- CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on e68771e beside the sign-off command of run `order` (runs/ci.rst).
+- CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on e11eb72 in 29 minutes 43 seconds (runs/ci.rst).
+- Power report of release 1.0.1 by group and by unit, and where its switching serves no function (`make power-report`, runs/power.rst): the SRAM clock pins took 24.2 mW, 18.1 mW of it in cycles with no access, and 4,622 registers took every clock edge though most change in under 1% of cycles. The specification has a Power section that derives the figure by group.
 
 ## Open
 
 | Item | State |
 |---|---|
-| Deck coverage | the deck judges 110 of the block's 550 windows. The ECO stage's own scan covers V1 corner conflicts at cell pins over the whole block, but no other rule outside the sampled windows has been checked |
+| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules; 322 were never judged, 42 of them in the empty notch (runs/deck_coverage.rst). The full cover that release 1.1 needs, on its GDS, has not run |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
-| Clock power | 21.0 mW of 96.0 mW in run `order`, twice run `base`'s 10.7 mW, from the ICGx8DC gate copies and leaf buffers that hold the clock-pin slew down |
+| Release 1.1 | no full run yet. The RTL and clock tree (e11eb72) are judged at the clock tree and global route only: 63.4 mW estimated, `clk` largest insertion 341.8 ps and skew 62.7 ps at SS, global route with no overflow but setup at -0.8 ps before the ECO stage (runs/power.rst). One clean `make signoff` with `--record` is still to run, and with it the goal of at most 86.4 mW |
+| Clock power | in release 1.0.1 the tree and gates took 21.0 mW of 96.0 mW (sign-off's `clock_power_mw`). Release 1.1's estimate puts the tree and gates at 10.0 mW, above the 9 mW aimed at: the builder's 260 SLVT BUFx12 take 5.5 mW, and LVT there would add about 15 ps to an insertion delay that is already 341.8 ps |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
 | Margins | met, but thin: the pair check's hold at FF is +10.5 ps, so the margin between neighbours is used up at about 55 ps between their clock pins (76 ps in run `cuts`), and the largest clk insertion, 333.6 ps, is above the 320 ps aimed at for margin. Neither was worked on after run `order` |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
@@ -82,5 +85,7 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database. `make signoff` rebuilds every stage whose inputs changed down to the GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then runs the sign-off command and the block's own checks. On run `order` it took 4 hours 51 minutes on this machine (2.0 GHz) from an empty build folder to the end of the views (synthesis 9 minutes, floorplan 3, placement 18, clock tree 15, global route 27, detailed route 110 at 12 threads, ECO 70, final database and GDS 6, views 32), and the sign-off command and the block's and hand-off checks take 49 minutes more side by side; run `slew` took 2 hours 42 minutes in all on a faster machine. so it runs outside CI.
+
+`make power-report` writes the power of every instance on the workload, by group and by unit, with the SRAM, clock gate and ungated register tables, from the sign-off command's folder (runs/power.rst).
 
 The documents are in doc/: the specification (plan.rst), the interface (interface.rst), the activation tables (tables.rst) and the review table (design_review.rst). Run records are in runs/.
