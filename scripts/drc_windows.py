@@ -10,7 +10,7 @@ drc/windowK.gds. A window is known by the middle of the cell layers in its clip 
 1/0 and 2/0, which the clip cuts at the window's edge plus a halo of 1 to 2 um).
 For each folder the script prints the seed's windows, its verdict and its markers outside
 the stock rules from report.json, and at the end the windows that no folder judged, each
-marked empty when it lies in the notch of the L (no cell there).
+marked n when it lies in the notch of the L (no cell there).
 
 Needs KLayout's Python module (klayout.db).
 """
@@ -83,9 +83,10 @@ def main():
             if (c, r) in judged:
                 continue
             in_notch = (c * width / columns >= width - NOTCH_WIDTH_UM and (r + 1) * height / rows <= NOTCH_HEIGHT_UM)
-            never.append(f"{c},{r}{' (empty, in the notch)' if in_notch else ''}")
+            never.append(f"{c},{r}{'n' if in_notch else ''}")
     print(f"judged together: {len(judged)} of {columns * rows} windows")
-    print(f"never judged: {len(never)}")
+    empty = sum(1 for name in never if name.endswith("n"))
+    print(f"never judged: {len(never)}, of which {empty} lie in the notch and hold no cell (marked n)")
     if never:
         print("  " + " ".join(never))
 
