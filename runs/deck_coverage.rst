@@ -67,3 +67,54 @@ Output of ``scripts/drc_windows.py 241.056 214.65 25 22`` on the three folders::
           23,5n 23,6n 23,8 23,9 23,12 23,13 23,14 23,15 23,16 23,17 23,18 23,19 23,20 23,21
           24,0n 24,1n 24,2n 24,3n 24,4n 24,5n 24,6n 24,7 24,8 24,10 24,12 24,13 24,14 24,15
           24,16 24,17 24,18 24,19 24,20 24,21
+
+Probes of seeds 4 to 15
+-----------------------
+
+A full drc run costs about 200 core-minutes (110 windows of about 1.8 minutes), and a
+seed may draw many windows that earlier seeds drew. scripts/drc_probe.sh therefore
+starts the check with a seed, waits until it has written its 110 clips and started the
+deck, and stops it (every process of its session); a probe takes about 4 minutes of one
+core and judges nothing. Seeds 4 to 15 were probed on release 1.0.1's GDS. The count of
+runs and probes that drew each window (``scripts/drc_windows.py --map``; north row
+first, west column first; + for ten or more, . for none)::
+
+    21 ...143.1..32544..........
+    20 1..2864...56864...11...1.
+    19 ....143...56366...325....
+    18 ...6532...34555...6884...
+    17 ....684...39364...5462...
+    16 1..3284...46512...2485...
+    15 61.2664...47664...2855...
+    14 +1.4563...75376...3583...
+    13 52.4354...87865...7872...
+    12 1.7467577763646356746.31.
+    11 .1347374565566286+8243163
+    10 14864.776327543498665+494
+     9 3254235455965535467587557
+     8 5266526928758545845545894
+     7 397372557347666547335221.
+     6 2645747864635577653......
+     5 2446443232642864955......
+     4 ...2141434375647323......
+     3 .......353744586854......
+     2 ....1..747464132261......
+     1 .......753...2..1........
+     0 ..21...12..2.1...11......
+    drawn by 15 folders: 353 of 550 windows
+
+Fifteen seeds draw 353 of the 550 windows, and the draw does not spread out: seeds 13 to
+15 added few windows. The columns that no seed drew in rows 13 to 21 are the SRAM
+columns of the north band (frame, state and weight SRAMs, black boxes with no layout),
+and rows 0 to 6 of columns 19 to 24 are the empty notch, so the check appears to draw only
+windows with cells in them. Some windows with cells (the south-west corner, rows 0 to 4 of
+columns 0 to 6, and single windows between the SRAM columns) were drawn by none of the 15.
+``scripts/drc_windows.py --plan`` picks the seeds that together draw every window
+that any of them drew::
+
+    15 probes draw 353 of 550 windows; 13 of them draw all of those: probe10 probe13 probe12 probe8 probe14 probe5 rel101_seed1 probe11 probe9 probe6 rel101_seed2 probe4 probe7
+
+Not done: the full cover. Covering the windows drawn so far takes 13 full runs, about 43
+core-hours, and would still leave 197 windows undrawn. On release 1.1's GDS the plan is
+to probe further seeds first, run in full only the seeds that the plan picks, and record
+the windows that no seed draws.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Which windows of the die the deck judged, over several runs of the drc check.
 
-Usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]
+Usage: drc_windows.py [--plan | --map] DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]
 
 Each OUT is the --out folder of one `signoff run ... --only drc --seed N`. The check cuts
 the die into COLUMNS by ROWS equal windows (25 by 22 for this block: 550 windows of about
@@ -11,6 +11,14 @@ drc/windowK.gds. A window is known by the middle of the cell layers in its clip 
 For each folder the script prints the seed's windows, its verdict and its markers outside
 the stock rules from report.json, and at the end the windows that no folder judged, each
 marked n when it lies in the notch of the L (no cell there).
+
+With --plan the folders are probes: drc runs stopped once their clips were written,
+before the deck ran. The script then picks seeds greedily, each adding the most windows
+not yet drawn, until the picked seeds draw every window that any probe drew, and prints
+them; the picked seeds are then run in full. A probe judges nothing.
+
+With --map it prints the die as a grid, north row first: for each window the number of
+folders (runs or probes) that drew it, + for ten or more, and . for none.
 
 Needs KLayout's Python module (klayout.db).
 """
@@ -44,9 +52,67 @@ def window_of(path, width, height, columns, rows):
     return None
 
 
+def clip_windows(out, width, height, columns, rows):
+    clips = sorted((out / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
+    if not clips:
+        sys.exit(f"drc_windows: no window clips in {out / 'drc'}")
+    windows = []
+    for clip in clips:
+        window = window_of(clip, width, height, columns, rows)
+        if window is None:
+            sys.exit(f"drc_windows: no cell layer in {clip}")
+        windows.append(window)
+    return windows
+
+
+def plan(args):
+    width, height = float(args[0]), float(args[1])
+    columns, rows = int(args[2]), int(args[3])
+    drawn = {}
+    for out in args[4:]:
+        out = pathlib.Path(out)
+        windows = set(clip_windows(out, width, height, columns, rows))
+        if len(windows) < 100:
+            sys.exit(f"drc_windows: {out} holds only {len(windows)} clips; the probe stopped too early")
+        drawn[out.name] = windows
+    every = set().union(*drawn.values())
+    covered = set()
+    picked = []
+    while covered != every:
+        name = max(sorted(drawn), key=lambda n: len(drawn[n] - covered))
+        picked.append(name)
+        covered |= drawn[name]
+    print(f"{len(drawn)} probes draw {len(every)} of {columns * rows} windows; "
+          f"{len(picked)} of them draw all of those: {' '.join(picked)}")
+
+
+def draw_map(args):
+    width, height = float(args[0]), float(args[1])
+    columns, rows = int(args[2]), int(args[3])
+    count = {}
+    for out in args[4:]:
+        for window in set(clip_windows(pathlib.Path(out), width, height, columns, rows)):
+            count[window] = count.get(window, 0) + 1
+    for r in range(rows - 1, -1, -1):
+        cells = "".join("." if (c, r) not in count else (str(count[(c, r)]) if count[(c, r)] < 10 else "+")
+                        for c in range(columns))
+        print(f"{r:2d} {cells}")
+    print(f"drawn by {len(args) - 4} folders: {len(count)} of {columns * rows} windows")
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--map":
+        if len(sys.argv) < 7:
+            sys.exit("usage: drc_windows.py --map DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
+        draw_map(sys.argv[2:])
+        return
+    if len(sys.argv) > 1 and sys.argv[1] == "--plan":
+        if len(sys.argv) < 7:
+            sys.exit("usage: drc_windows.py --plan DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
+        plan(sys.argv[2:])
+        return
     if len(sys.argv) < 6:
-        sys.exit("usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
+        sys.exit("usage: drc_windows.py [--plan] DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
     width, height = float(sys.argv[1]), float(sys.argv[2])
     columns, rows = int(sys.argv[3]), int(sys.argv[4])
     judged = set()
@@ -62,15 +128,7 @@ def main():
         figures = check.get("figures", {})
         markers = figures.get("drc_violations", {}).get("value")
         stock = figures.get("drc_stock_markers", {}).get("value")
-        clips = sorted((out / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
-        if not clips:
-            sys.exit(f"drc_windows: no window clips in {out / 'drc'}")
-        windows = []
-        for clip in clips:
-            window = window_of(clip, width, height, columns, rows)
-            if window is None:
-                sys.exit(f"drc_windows: no cell layer in {clip}")
-            windows.append(window)
+        windows = clip_windows(out, width, height, columns, rows)
         new = set(windows) - judged
         judged |= set(windows)
         names = " ".join(f"{c},{r}" for c, r in sorted(windows))
