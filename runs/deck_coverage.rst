@@ -114,7 +114,7 @@ that any of them drew::
 
     15 probes draw 353 of 550 windows; 13 of them draw all of those: probe10 probe13 probe12 probe8 probe14 probe5 rel101_seed1 probe11 probe9 probe6 rel101_seed2 probe4 probe7
 
-Not done: the full cover. Covering the windows drawn so far takes 13 full runs, about 43
-core-hours, and would still leave 197 windows undrawn. On release 1.1's GDS the plan is
-to probe further seeds first, run in full only the seeds that the plan picks, and record
-the windows that no seed draws.
+Not done: the full cover. Covering the windows drawn so far takes 13 full runs, of which
+seeds 1 to 3 ran: 10 more, about 33 core-hours, and they would still leave 197 windows
+undrawn. On release 1.1's GDS the plan is to probe further seeds first, run in full only
+the seeds that the plan picks, and record the windows that no seed draws.
