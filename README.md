@@ -67,7 +67,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 | Item | State |
 |---|---|
-| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules; 322 were never judged, 42 of them in the empty notch (runs/deck_coverage.rst). The full cover that release 1.1 needs, on its GDS, has not run |
+| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. Probes of seeds 4 to 15 (`scripts/drc_probe.sh`) show that 15 seeds draw only 353 windows, never the SRAM columns or the notch, and that 13 full runs (about 43 core-hours) would judge them all (runs/deck_coverage.rst). The cover on release 1.1's GDS has not run |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
 | Release 1.1 | no full run yet. The RTL and clock tree (e11eb72) are judged at the clock tree and global route only: 63.4 mW estimated, `clk` largest insertion 341.8 ps and skew 62.7 ps at SS, global route with no overflow but setup at -0.8 ps before the ECO stage (runs/power.rst). One clean `make signoff` with `--record` is still to run, and with it the goal of at most 86.4 mW |
