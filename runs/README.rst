@@ -376,3 +376,13 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - not routed
      -
      - power.rst
+   * - dcsram, detailed route and ECO
+     - as above
+     - detailed route with 0 markers; ECO stage's analysis (stopped in its incremental route with the session)
+     - +21.5 (flow's extraction, after 488 VT swaps)
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers
+     -
+     - power.rst

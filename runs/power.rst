@@ -301,6 +301,16 @@ release 1.0.1 had +0.4 ps here, and its ECO stage on the routed database ended a
 ps). Detailed routing, the ECO stage and the final database of run dcsram were started
 at once from this database.
 
+Detailed route (12 threads): 1 hour 50 minutes (release 1.0.1's run ``repeat``: 2 hours 18
+minutes), peak 42.8 GB, 31,085 markers after the first pass, 291 after the fourth and 0
+after the ninth; the router's report is empty. The ECO stage's extraction of the routed
+database gave setup -14.1 ps at SS and hold +2.8 ps at FF; its VT swaps (488 cells, LVT to
+SLVT; 302 in run ``order``) brought setup to +21.5 ps, and one hold cell brought hold to
++6.1 ps (run ``order``: +21.0 and +5.2 ps at the same point); its V1 scan found no corner
+conflict on 34,002 nets. The session ended while the ECO stage's incremental route ran, so
+the final database, the power on it, the views and the pair check of this run were not
+reached.
+
 Ideas not taken
 ---------------
 

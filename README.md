@@ -14,7 +14,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 |---|---|---|---|---|
 | 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
 | 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
-| 1.1 | not yet (RTL and clock tree at e11eb72) | `gating`, `dcsram` (clock tree and global route; detailed route started) | no full run yet | not yet built |
+| 1.1 | not yet (RTL and clock tree at e11eb72) | `gating`, `dcsram` (clock tree and global route; `dcsram` through detailed route and the ECO stage's analysis) | no full run yet | not yet built |
 
 ## Targets
 
@@ -70,7 +70,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. Probes of seeds 4 to 15 (`scripts/drc_probe.sh`) show that 15 seeds draw only 353 windows, never the SRAM columns or the notch, and that 13 full runs (about 43 core-hours) would judge them all (runs/deck_coverage.rst). The cover on release 1.1's GDS has not run |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
-| Release 1.1 | no full run yet. The RTL and clock tree (e11eb72) are judged at the clock tree and global route only: 63.4 mW estimated, `clk` largest insertion 341.8 ps and skew 62.7 ps at SS, global route with no overflow but setup at -0.8 ps before the ECO stage (runs/power.rst). One clean `make signoff` with `--record` is still to run, and with it the goal of at most 86.4 mW |
+| Release 1.1 | no full run yet. The RTL and clock tree (e11eb72) are judged at the clock tree and global route only: 63.4 mW estimated, `clk` largest insertion 341.8 ps and skew 62.7 ps at SS, global route with no overflow; detailed route with no marker in 1 hour 50 minutes, and the ECO stage's analysis at +21.5 ps setup at SS and +6.1 ps hold at FF before it was stopped (runs/power.rst). One clean `make signoff` with `--record` is still to run, and with it the goal of at most 86.4 mW |
 | Clock power | in release 1.0.1 the tree and gates took 21.0 mW of 96.0 mW (sign-off's `clock_power_mw`). Release 1.1's estimate puts the tree and gates at 10.0 mW, above the 9 mW aimed at: the builder's 260 SLVT BUFx12 take 5.5 mW, and LVT there would add about 15 ps to an insertion delay that is already 341.8 ps |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
 | Margins | met, but thin: the pair check's hold at FF is +10.5 ps, so the margin between neighbours is used up at about 55 ps between their clock pins (76 ps in run `cuts`), and the largest clk insertion, 333.6 ps, is above the 320 ps aimed at for margin. Neither was worked on after run `order` |
