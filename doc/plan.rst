@@ -350,7 +350,7 @@ The scan chains are stitched by location before the tree exists. After it, each 
 Power
 -----
 
-Power is judged at TT on the workload, the bench's sustained run at H = X = 128 with clk at 0.888 ns, from the activity of the final netlist and its extracted parasitics. Release 1.0.1 takes 96.0 mW there and release 1.1 is held to at most 86.4 mW. The figure is the sum of these groups (release 1.0.1's database, and release 1.1's estimate at the clock tree in run ``dcsram``, in mW):
+Power is judged at TT on the workload, the bench's sustained run at H = X = 128 with clk at 0.888 ns, from the activity of the final netlist and its extracted parasitics. Release 1.0.1 takes 96.0 mW there and release 1.1 is held to at most 86.4 mW. The figure is the sum of these groups (release 1.0.1's signed-off database; release 1.1's estimate at the clock tree and its final database, both of run ``dcsram``; in mW):
 
 .. list-table::
    :header-rows: 1
@@ -358,41 +358,50 @@ Power is judged at TT on the workload, the bench's sustained run at H = X = 128 
    * - Group
      - 1.0.1
      - 1.1 estimate
+     - 1.1 final
      - What sets it
    * - SRAM macros, specification's flat power
+     - 22.00
      - 22.00
      - 22.00
      - 3.5 mW for each 256x128 and 2.0 mW for each 256x64, fixed by the limits
    * - SRAM macros, Liberty
      - 25.27
      - 7.23
+     - 7.23
      - 1.345 pJ on each clock edge and 1.03 mW of leakage. Each macro is clocked only in cycles with an access: one read a cycle in all for the activations, and 12,544 weight words written and read a step, so a frame memory and a low state memory are clocked in 25% of cycles, a high state memory (unused at H = 128) in none and a weight memory in 51%
    * - Clock tree buffers and inverters
      - 17.30
      - 8.01
+     - 7.59
      - the builder's SLVT BUFx12 above the leaves, the leaf buffers of the free-running registers and the delay pads on early leaves
    * - Clock gates
      - 3.73
      - 2.01
+     - 1.99
      - one ICG copy for each compact group of gated registers; each copy's clock pin toggles in every cycle
    * - Register clock pins
      - 7.98
+     - 5.21
      - 5.21
      - 1.15 uW for each register that takes every edge; about 2,060 are left, and the gated ones cost their gate's enable duty
    * - Registers, other than clock pins
      - 4.80
      - 4.40
+     - 4.38
      - data changes
    * - Combinational logic
      - 14.85
      - 14.56
+     - 14.64
      - the MAC array's multipliers and adders, which work in 99.3% of cycles, and the gate unit
    * - Total
      - 95.93
      - 63.41
+     - 63.03
      -
 
-The 1.0.1 column is ``make power-report`` on the signed-off database (96.03 mW in the sign-off command's power check); the 1.1 column is the same script on the clock-tree database of run ``dcsram`` with placement parasitics and the activity of its netlist, a method that gives 96.07 mW on release 1.0.1's clock-tree database (runs/power.rst).
+The 1.0.1 column is ``make power-report`` on the signed-off database (96.03 mW in the sign-off command's power check). The estimate is the same script on the clock-tree database of run ``dcsram`` with placement parasitics and the activity of its netlist, a method that gives 96.07 mW on release 1.0.1's clock-tree database. The final column is the same script on run ``dcsram``'s final database with its extracted TT parasitics and the workload activity of its final netlist, 63.12 mW in the sign-off command's power check, which the clean run of release 1.1 rebuilt (runs/power.rst).
 
 Throughput
 ----------

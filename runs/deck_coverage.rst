@@ -118,3 +118,57 @@ Not done: the full cover. Covering the windows drawn so far takes 13 full runs, 
 seeds 1 to 3 ran: 10 more, about 33 core-hours, and they would still leave 197 windows
 undrawn. On release 1.1's GDS the plan is to probe further seeds first, run in full only
 the seeds that the plan picks, and record the windows that no seed draws.
+
+Release 1.1's GDS: probes of seeds 4 and 16 to 40
+--------------------------------------------------
+
+Run ``dcsram``'s final GDS (the ECO stage and final database run again from its routed
+database; the clean run ``gated`` rebuilt the same databases, runs/signoff.rst), probed
+with ``scripts/drc_probe.sh`` for seeds 4 and 16 to 40, one probe at a time beside the
+clean run's detailed route. Seed 4 drew 110 windows here as on release 1.0.1's GDS, but 12
+of them differ, so the draw depends on the layout and the probes of release 1.0.1 do not
+carry over. The map of the 26 probes (north row first, west column first; + for ten or
+more, . for none)::
+
+    21 2...+721.169896..2.111...
+    20 .1..857...++++5...82.1..1
+    19 ...17+8...67++6...9621..1
+    18 ...19+3...5+887...89+3..2
+    17 ...5962...+9++4...4+54.2.
+    16 53.2++7...788+7...7++5..3
+    15 75.7+83...58+++...4+8+...
+    14 +4.87+7...5++++...6++6..1
+    13 23.2++5...9+++9...5++5..1
+    12 .2668++6++9997759++7++3..
+    11 .4958+7+6+++++78+7++87399
+    10 18778+88+88+479+++++++8+6
+     9 .7+7+8779+75+98++++9+++68
+     8 35++9+9+7+997+++73+9++7+8
+     7 4897586+85+768+9+++8441..
+     6 .5+858+5++569+++++5......
+     5 ...77+7+84+9888+7+5......
+     4 ....146++++78+++775......
+     3 .....4++78799886797......
+     2 ..1..149+57.1+48654......
+     1 .......+972.......1......
+     0 ..22.1.3324.1...21.......
+    drawn by 26 folders: 368 of 550 windows
+
+``scripts/drc_windows.py --plan`` on the 26 probes::
+
+    26 probes draw 368 of 550 windows; 21 of them draw all of those: probe16 probe40
+    probe21 probe19 probe34 probe35 probe37 probe32 probe27 probe24 probe25 probe31
+    probe18 probe22 probe26 probe33 probe17 probe28 probe29 probe39 probe4
+
+The draw again leaves out the SRAM columns of the north band (no probe drew columns 2, 7
+to 9, 15 to 17, 22 or 23 in rows 13 to 20) and the notch, and 26 seeds draw 368 windows, 15 more than the 15 seeds on release 1.0.1's GDS. Judging those 368 takes 21
+full runs, about 70 core-hours at about 200 core-minutes each, and still leaves 182
+windows that no seed drew, 42 of them in the notch.
+
+Not done on release 1.1's GDS: any full run of the deck beyond the sign-off command's own
+draw in run ``gated``. A full run of seed 16 beside the clean run's detailed route was
+stopped by the kernel's out-of-memory killer (its Python process at 3.7 GB, beside the
+router's 41 GB) before it judged a window, and the detailed route and the ECO stage's
+route of a clean run leave no room for another. The cover is open: the next step is the
+21 picked seeds, run side by side when no route is running, and a record of the windows
+that no seed draws.

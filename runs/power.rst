@@ -307,9 +307,176 @@ after the ninth; the router's report is empty. The ECO stage's extraction of the
 database gave setup -14.1 ps at SS and hold +2.8 ps at FF; its VT swaps (488 cells, LVT to
 SLVT; 302 in run ``order``) brought setup to +21.5 ps, and one hold cell brought hold to
 +6.1 ps (run ``order``: +21.0 and +5.2 ps at the same point); its V1 scan found no corner
-conflict on 34,002 nets. The session ended while the ECO stage's incremental route ran, so
-the final database, the power on it, the views and the pair check of this run were not
-reached.
+conflict on 34,002 nets. The session of run dcsram ended while the ECO stage's
+incremental route ran; the next session ran the ECO stage and the final database again
+from the same routed database (``make final``), below.
+
+Release 1.1: run dcsram's final database
+----------------------------------------
+
+The ECO stage again swapped 488 cells to SLVT and put in one hold cell, and found no V1
+corner conflict. Its incremental route stopped once with DRT-1231 (no pin access on
+``scan_en_tree_leaf_net_248``, a net that the ECO did not touch); the stage's second
+attempt removed that net's wires too and routed it on its guides, as the stage is
+written to do. The two attempts took 33 and 45 minutes at 12 threads and each peaked at
+about 41 GB. The stage ended with 0 router markers, 0 V1 conflicts and no pin over its
+slew target, and the flow's final report read setup +21.50 ps at SS and hold +6.08 ps at
+FF. Synthesis, floorplan, placement, clock tree and global route of the clean ``make
+signoff`` of 12fae1b (run ``gated``, runs/signoff.rst) have the same SHA-1 as run
+dcsram's.
+
+The sign-off command's power check on this final database (``signoff run
+signoff/dewberry_gru.toml --only power -j 2``, its own ``--out``)::
+
+    PASS  power        4 of 4 items passed, 844 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x64, fakeram_256x128 is only what Liberty and
+                  power.macro_mw state, if anything, so power and IR drop are estimates
+    figures: power_mw=63.124
+    power_mw 63.124, internal_power_mw 25.578, switching_power_mw 14.362,
+    leakage_power_mw 1.184, clock_power_mw 9.586, sequential_power_mw 9.627,
+    combinational_power_mw 14.640, macro_power_mw 29.271
+
+**63.12 mW against 96.03 mW, 34.3% less, within the goal of 86.4 mW.** ``make
+power-report`` on the same database, parasitics and activity gives 63.03 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - SRAM macros (Liberty)
+     - 8
+     - 6.20
+     - 0.00
+     - 1.03
+     - 7.23
+   * - Clock tree buffers and inverters
+     - 823
+     - 3.66
+     - 3.91
+     - 0.01
+     - 7.59
+   * - Clock gates
+     - 1,256
+     - 0.92
+     - 1.06
+     - 0.01
+     - 1.99
+   * - Register clock pins
+     - 16,109
+     - 5.21
+     - 0.00
+     - 0.00
+     - 5.21
+   * - Registers, other than clock pins
+     - 16,109
+     - 3.03
+     - 1.30
+     - 0.05
+     - 4.38
+   * - Combinational logic
+     - 97,057
+     - 6.51
+     - 8.04
+     - 0.09
+     - 14.64
+   * - Clock network (tree, gates, register clock pins)
+     -
+     - 9.79
+     - 4.97
+     - 0.02
+     - 14.78
+   * - Sum of the table
+     - 115,253
+     - 25.53
+     - 14.32
+     - 1.18
+     - 41.03
+   * - SRAM macros (power.macro_mw of the limits)
+     - 8
+     -
+     -
+     -
+     - 22.00
+   * - Sum with the flat SRAM power
+     -
+     -
+     -
+     -
+     - 63.03
+
+Before and after, by group (``make power-report`` on each signed-off or final database
+with its own workload activity, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0.1 (run ``repeat``)
+     - Release 1.1 (run ``dcsram``)
+     - Change
+   * - SRAM macros (Liberty)
+     - 25.27
+     - 7.23
+     - -18.04
+   * - SRAM macros (power.macro_mw)
+     - 22.00
+     - 22.00
+     - 0
+   * - Clock tree buffers and inverters
+     - 17.30
+     - 7.59
+     - -9.71
+   * - Clock gates
+     - 3.73
+     - 1.99
+     - -1.74
+   * - Register clock pins
+     - 7.98
+     - 5.21
+     - -2.77
+   * - Registers, other than clock pins
+     - 4.80
+     - 4.38
+     - -0.42
+   * - Combinational logic
+     - 14.85
+     - 14.64
+     - -0.21
+   * - Total (``make power-report``)
+     - 95.93
+     - 63.03
+     - -32.90
+   * - Total (sign-off power check, ``power_mw``)
+     - 96.03
+     - 63.12
+     - -32.91
+   * - Sign-off's ``clock_power_mw``
+     - 21.05
+     - 9.59
+     - -11.46
+
+By unit (mW, release 1.0.1 in brackets): MAC array 15.50 (16.12), top 8.26 (17.94),
+weight buffer 4.80 (7.97), gate unit 2.75 (3.86), state store 2.69 (14.05), frame store
+1.96 (6.63), row feed 1.95 (2.11), column feed 1.93 (1.97), frame loader 0.41 (1.12),
+weight chain 0.40 (0.41), state-out 0.14 (0.67), sequencer 0.10 (0.53), register file
+0.08 (0.48), AXI slave 0.07 (0.07).
+
+The tree buffers and clock gates together take 9.58 mW (21.03 mW in release 1.0.1), just
+above the 9 mW aimed at. Of the tree's 7.59 mW, the builder's 260 SLVT BUFx12 take 5.09
+mW, the 235 SLVT BUFx4f delay pads 0.92 mW, the 222 LVT leaf buffers (BUFx2 to BUFx6f)
+1.22 mW, the 104 dummy-load inverters 0.32 mW and the two root buffers 0.04 mW; of the gates' 1.99 mW, the 1,248
+LVT register gate copies (286 ICGx2, 374 ICGx3, 371 ICGx4, 217 ICGx5) take 1.94 mW and
+the eight SLVT ICGx8DC SRAM gates 0.05 mW. Each SRAM's clock takes one edge in each
+cycle with an access (0.251 edges a cycle for a frame memory, 0.253 for a low state
+memory, 0 for a high one, 0.514 for a weight memory), and 2,059 registers are left
+behind no gate (4,622), the largest banks being the column feed's ``byte_data`` and the
+row feed's ``skew_act``, which change in about half the cycles.
 
 Ideas not taken
 ---------------
