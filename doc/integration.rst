@@ -3,7 +3,7 @@ Integration
 
 ``dewberry_gru`` is hardened as an L-shaped macro of 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um at its south-east corner, where the frame DMA sits. The chip places 32 engines in four rows of eight. The engines of a row abut, so that the weight stream and the stall pass from pin to pin with no wire of the chip's own. This page tells you how to place and connect the engines, and which view serves which step. The ports and registers are given on the Interface page.
 
-Unless a figure names another run, it comes from the views that ``make views`` wrote from the final database of run ``order`` (RTL of 10106d8, scripts of b4bc5eb), with extracted parasitics.
+Unless a figure names another run, it comes from the views that ``make views`` wrote from the final database of run ``gated``, release 1.1 (RTL of e11eb72, scripts of 12fae1b, views committed in a9489d9), with extracted parasitics. The LEF and the pin order are the same files as release 1.0.1's, so the engine's outline, pins and straps are unchanged.
 
 Placing a row
 -------------
@@ -31,7 +31,7 @@ The weight and stall pins of the west and east edges stand at identical offsets,
      - ``stall_in``
      - 208.720
 
-Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``order``, and the testbench's chain checker in every cycle of every run, 8c2bcd0). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. The reset value of ``STALL_LEVEL`` (64 words) covers that round trip of 32 cycles with 32 cycles left for the source. The chain registers have no reset, so a reset of one engine never breaks its row.
+Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``gated``, and the testbench's chain checker in every cycle of every run, 8c2bcd0). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. The reset value of ``STALL_LEVEL`` (64 words) covers that round trip of 32 cycles with 32 cycles left for the source. The chain registers have no reset, so a reset of one engine never breaks its row.
 
 Clock arrival between neighbours
 --------------------------------
@@ -40,7 +40,7 @@ The chain ports are registered at their pins, so a chain hop is one register-to-
 
 The registers of a hop may lie as far apart in clock arrival as the skew limit of 80 ps allows within one tree. The two engines' own trees take 5% of up to 350 ps of insertion early on one side and late on the other, 35 ps, and the models carry that in their arcs. The remaining 45 ps may lie between the ``clk`` pins of two neighbours, either way round. Your tree must deliver ``clk`` to neighbouring engines within 45 ps of each other.
 
-.. list-table:: Pair check at 45 ps between the clock pins (run ``order``)
+.. list-table:: Pair check at 45 ps between the clock pins (run ``gated``)
    :header-rows: 1
 
    * - Check
@@ -49,18 +49,18 @@ The registers of a hop may lie as far apart in clock arrival as the skew limit o
      - Where
    * - Setup
      - SS
-     - +398.9
-     - ``weight_in_data[9]`` of the east engine, west engine later
+     - +413.5
+     - ``weight_in_first`` of the east engine, west engine later
    * - Hold
      - SS
-     - +71.4
-     - ``weight_in_data[39]`` of the east engine, east engine later
+     - +87.5
+     - ``weight_in_data[27]`` of the east engine, east engine later
    * - Hold
      - FF
-     - +10.5
-     - ``weight_in_data[44]`` of the east engine, east engine later
+     - +26.0
+     - ``weight_in_data[27]`` of the east engine, east engine later
 
-At FF the weight hop keeps +10.5 ps of hold and the stall hop +48.1 ps (``stall_in`` of the west engine, west engine later), so the hold margin is used up at about 55 ps between the clock pins. Run ``cuts`` kept +31.3 ps here; the margin moved with the new pin order of run ``order``.
+At FF the weight hop keeps +26.0 ps of hold and the stall hop +63.6 ps (``stall_in`` of the west engine, west engine later), so the hold margin is used up at about 71 ps between the clock pins. Release 1.0.1 (run ``order``) kept +10.5 ps here. Release 1.1 has a new clock tree, and its chain hop keeps 15.5 ps more; which arrivals moved was not traced.
 
 Frame DMA and the notch
 -----------------------
@@ -87,23 +87,23 @@ Clocks
 
 ``clk`` and ``axi_clk`` enter on M7 at the middle of the north edge, at x = 120.080 um and 121.104 um. Each drives an SLVT BUFx24 root buffer next to its pin. Balance the engines to the insertion delay below, which the models also carry as clock tree path arcs on the clock pins. The figures are the mean arrival at all register and SRAM clock pins, with the block's 5% derates, for a 20 ps transition at the pin.
 
-.. list-table:: Insertion delay, early and late (ps, read from the models of run ``order``, committed in e68771e)
+.. list-table:: Insertion delay, early and late (ps, read from the models of run ``gated``, committed in a9489d9)
    :header-rows: 1
 
    * - Clock
      - SS
      - TT
      - FF
-   * - ``clk``, 16,029 sinks
-     - 215.4, 250.9
-     - 172.0, 200.0
-     - 148.5, 172.4
+   * - ``clk``, 16,027 sinks
+     - 220.2, 254.8
+     - 174.8, 201.6
+     - 150.1, 172.6
    * - ``axi_clk``, 98 sinks
-     - 204.0, 231.1
-     - 169.2, 191.3
-     - 149.9, 169.0
+     - 209.2, 238.1
+     - 172.1, 195.0
+     - 151.4, 171.0
 
-``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The register file exchanges its handshake with the AXI slave across the two clocks and is timed as one synchronous domain. On the placed tree of run ``order`` the ``axi_clk`` mean lies 2.7 ps above the ``clk`` mean (``make check-clock``). Routed and extracted, it lies below the ``clk`` mean at SS and TT, by up to 19.8 ps late at SS, as the table shows. The models carry those figures, and the block's own crossing paths pass sign-off with them. Bring both clocks to an engine's pins in phase: any offset between the two pins comes off the slack of those crossing paths.
+``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The register file exchanges its handshake with the AXI slave across the two clocks and is timed as one synchronous domain. In ``make check-clock`` on run ``gated``'s final database the ``axi_clk`` mean lies 4.7 ps above the ``clk`` mean. Routed and extracted, it lies below the ``clk`` mean at SS and TT, by up to 16.7 ps late at SS, and within 1.6 ps of it at FF, as the table shows. The models carry those figures, and the block's own crossing paths pass sign-off with them. Bring both clocks to an engine's pins in phase: any offset between the two pins comes off the slack of those crossing paths.
 
 Power grid
 ----------
@@ -125,7 +125,7 @@ The block's supply pins are its M8 and M9 straps, 1.6 um wide at a pitch of 10.8
 
 The M8 straps reach the west and east edges, so they continue across the engines of a row at the same y. M9 straps run the full height and meet your grid in the channels between the rows. The notch interrupts both: M8 straps below y = 71.550 um end at x = 179.792 um, and M9 straps east of x = 180.792 um start at y = 72.550 um. Because the engine's width is not a multiple of 10.8 um, the M9 pitch is not continuous from one engine to the next, so connect each engine's M9 straps where they are. The pad layer above M9 is free over the whole engine for your bumps or straps.
 
-The block is held to a static drop of 3% per rail, measured from its own straps. Run ``order`` (e68771e) read 1.45% (10.1 mV) at 96.0 mW (run ``cuts`` 0.66%), taking each 256x128 SRAM (the four state SRAMs) at 3.5 mW and each 256x64 SRAM (the two frame and two weight SRAMs) at 2.0 mW, 22 mW in all. Your grid's drop down to the straps comes on top of the engine's own.
+The block is held to a static drop of 3% per rail, measured from its own straps. Run ``gated`` (release 1.1, a9489d9) read 0.57% (4.0 mV) on VSS and 0.32% on VDD at 63.1 mW (release 1.0.1's run ``order``: 1.45% at 96.0 mW), taking each 256x128 SRAM (the four state SRAMs) at 3.5 mW and each 256x64 SRAM (the two frame and two weight SRAMs) at 2.0 mW, 22 mW in all. Your grid's drop down to the straps comes on top of the engine's own.
 
 Resets
 ------
@@ -152,7 +152,7 @@ Scan
 
 Every flip-flop is on one of 16 scan chains, and no chain mixes the clocks. In functional use, tie ``scan_en`` and ``test_mode`` low. For shift, hold both high and run both clocks at 100 MHz. ``scan_in`` and ``scan_out`` take 444 ps outside the engine, and ``scan_en`` and ``test_mode`` 100 ps.
 
-.. list-table:: Chains (run ``order``, ``make check-scan`` on the final netlist, e68771e)
+.. list-table:: Chains (run ``gated``, ``make check-scan`` on the final netlist, a9489d9)
    :header-rows: 1
 
    * - Chains
@@ -165,7 +165,7 @@ Every flip-flop is on one of 16 scan chains, and no chain mixes the clocks. In f
      - ``axi_clk``
      - 49
 
-The scan flip-flops have an inverting output, so a chain may invert its data. The scan shift run record gives the inversion of each chain.
+The scan flip-flops have an inverting output, so a chain may invert its data. In release 1.1 chains 0, 2, 5, 8, 11, 14 and 15 invert and the others do not (the scan shift run record, run ``gated``); release 1.0.1's chains invert otherwise.
 
 Views
 -----
@@ -209,22 +209,22 @@ Read one model per timing session, together with the cell libraries of the same 
 
 The tables span 10 to 80 ps of clock transition, 5 to 160 ps of data transition and 0.5 to 32 fF of load. The clock transition at the engine's pins should stay within the 60 ps that sign-off allows at the block's own clock pins. The SRAMs have a typical view only, so every figure that rests on SRAM timing is an estimate. No port arc passes an SRAM, since every port is registered at its pin.
 
-``make check-model`` holds every port arc of each model to the block's own timing at the same corner, under the port drivers and loads of the constraints (a BUFx2 driver and 4 fF), and fails on an arc more than 5 ps away. On run ``order`` all 1,362 arcs of each corner lie within 0.25 ps. Every port buffer now stands within 5 um of its pin (``make check-pins``), so the wire on the port's side is a few femtofarads, which a Liberty pin capacitance carries well.
+``make check-model`` holds every port arc of each model to the block's own timing at the same corner, under the port drivers and loads of the constraints (a BUFx2 driver and 4 fF), and fails on an arc more than 5 ps away. On run ``gated`` all 1,362 arcs of each corner lie within 0.26 ps. Every port buffer now stands within 5 um of its pin (``make check-pins``), so the wire on the port's side is a few femtofarads, which a Liberty pin capacitance carries well.
 
-.. list-table:: Model error on run ``order`` (model less block, 1,362 arcs a corner)
+.. list-table:: Model error on run ``gated`` (model less block, 1,362 arcs a corner)
    :header-rows: 1
 
    * - Corner
      - Worst arc
      - Error (ps)
    * - SS
-     - ``weight_out_data[16]``, early clock-to-output, rising
-     - -0.250
+     - ``weight_out_data[23]``, early clock-to-output, rising
+     - -0.254
    * - TT
-     - ``state_out_ready`` hold, rising
-     - +0.173
+     - ``weight_in_data[26]`` setup, falling
+     - -0.225
    * - FF
-     - ``frame_in_data[32]`` setup, rising
-     - +0.139
+     - ``weight_in_data[16]`` hold, falling
+     - +0.146
 
 On run ``leaf``, whose frame-in port buffers stood 78 to 139 um from their pins with 12 to 27 fF on the port's side, the same check failed with errors up to 18.3 ps (runs/handoff_views.rst).

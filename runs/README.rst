@@ -386,3 +386,23 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers
      -
      - power.rst
+   * - dcsram, ECO and final database
+     - as above (the ECO stage and final database run again from its routed database)
+     - final database and GDS; 63.12 mW in the sign-off command's power check
+     - +21.5 (flow's final report)
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers
+     -
+     - power.rst
+   * - gated
+     - 12fae1b (clean ``make signoff --record``)
+     - final database, views and SIGNOFF PASS (29 checks), block and hand-off checks passed; 63.12 mW
+     - +21.5 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 router markers; no deck marker outside the stock rules
+     - 16,071
+     - signoff.rst

@@ -1,6 +1,34 @@
 Hand-off views
 ==============
 
+Release 1.1, run gated
+----------------------
+
+``make signoff`` on run ``gated`` (RTL of e11eb72, scripts of 12fae1b) built the views
+from its final database in 36 minutes, and they were committed in a9489d9 before its
+sign-off command held the committed copies to the built ones (runs/signoff.rst). The LEF
+and the pin order are byte for byte release 1.0.1's; the Liberty models and the
+constraints are new. The clock insertion that the models carry, at 20 ps of clock slew
+(mean of 16,027 ``clk`` and 98 ``axi_clk`` sinks), early and late::
+
+    SS  clk 220.2, 254.8 ps   axi_clk 209.2, 238.1 ps
+    TT  clk 174.8, 201.6 ps   axi_clk 172.1, 195.0 ps
+    FF  clk 150.1, 172.6 ps   axi_clk 151.4, 171.0 ps
+
+The model error check passes at every corner::
+
+    1362 arcs compared, worst weight_out_data[23] clk early_rise: -0.254 ps (limit 5.0 ps)
+    1362 arcs compared, worst weight_in_data[26] clk setup_fall: -0.225 ps (limit 5.0 ps)
+    1362 arcs compared, worst weight_in_data[16] clk hold_fall: +0.146 ps (limit 5.0 ps)
+
+The pair check passes at 45 ps between the engines' clock pins, with +413.5 ps of setup
+at SS and +26.0 ps of hold at FF (+10.5 ps in release 1.0.1)::
+
+    ok    west to east hold, clk_east later: worst slack 26.0 ps at east/weight_in_data[27] (66 endpoints)
+    ok    east to west hold, clk_west later: worst slack 63.6 ps at west/stall_in (1 endpoints)
+    worst judged hold slack at ff: 26.0 ps
+    check_pair ff: pass
+
 Run pins
 --------
 

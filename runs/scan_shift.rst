@@ -157,3 +157,20 @@ the D paths and reset in test are not simulated. The simulation has zero delay, 
 the chains is left to the timing sign-off in ``shift``. A chain that ends on a synchronizer
 first stage was not built as a bad input. The duplicate names of the clock balancing should
 be fixed where they are made, since other readers of the netlist may reject them too.
+
+Release 1.1, run gated
+----------------------
+
+``make check-scan`` on the final netlist of run ``gated`` (runs/signoff.rst), among the
+block's checks of its ``make signoff``: 16 chains, 16,109 flip-flops, every flip-flop on a
+chain, 39,315 bits compared and none wrong, 623 s beside the sign-off command. The clock
+gates of release 1.1 change the netlist, so the chains differ from release 1.0.1's in
+length and inversion: chains 0, 2, 5, 8 and 11 (1,143 flip-flops) and 14 and 15 (49, on
+``axi_clk``) invert, and chains 1, 3, 4, 6, 7, 9, 10, 12 and 13 (1,144) do not::
+
+    scan_shift: chain 0, 1143 flip-flops, inverting, clk, 2321 bits compared, 0 errors (0 unknown)
+    scan_shift: chain 1, 1144 flip-flops, non-inverting, clk, 2320 bits compared, 0 errors (0 unknown)
+    scan_shift: chain 14, 49 flip-flops, inverting, axi_clk, 3415 bits compared, 0 errors (0 unknown)
+    scan_shift: 39315 bits compared, 0 errors
+    check_scan: 16 chains, 16109 flip-flops, 39315 bits compared, 623 s
+    check_scan: PASS

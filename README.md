@@ -4,9 +4,9 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 ![Final layout](runs/final.png)
 
-*Final layout of run `order` (RTL of 10106d8, flow scripts of b4bc5eb): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
+*Final layout of run `gated`, release 1.1 (RTL of e11eb72, flow scripts of 12fae1b): SRAMs in the north band (dark), gate unit (blue), MAC array (red), row feed (green), column feed (purple), weight chain and buffer (orange), frame loader (brown), state store and state-out (pink), sequencer (cyan), registers and AXI (olive), fill hatched. The notch is the empty south-east corner.*
 
-**Sign-off.** The signed-off release is 1.0.1, commit dafe150. Run `repeat`, one `make signoff` from a clean checkout of d516d3d with an empty build folder, gave **SIGNOFF PASS (30 checks passed)** at its first verdict, and the block's own checks and the hand-off checks passed. It rebuilt every stage database of run `order` bit for bit, its views equal the committed ones, and its figures equal those recorded in runs/signoff.csv (runs/signoff.rst). It takes about six and a half hours on this machine (2.0 GHz). Work on release 1.1 (power recovery) is under way on main: the RTL and clock tree of e11eb72 gate the SRAM clocks and the idle register banks and size each clock leaf driver by its load, estimated at 63.4 mW on the workload at the clock tree (run `dcsram`, runs/power.rst) against 96.0 mW. Release 1.1 has had no full run yet; until it is signed off, chip integration takes release 1.0.1. The checkout holds no tags.
+**Sign-off.** The signed-off release is 1.1, commit a9489d9. Run `gated`, one `make signoff --record` from a clean checkout of 12fae1b with an empty build folder, gave **SIGNOFF PASS (29 checks passed)**, and the block's own checks and the hand-off checks passed. The views that it built were committed (a9489d9) while its make was held between `make views` and the sign-off command, so that `rebuilt` compares the run's own views; run `dcsram`, built apart from the same inputs, has the same database at every stage (runs/signoff.rst). Power at TT on the workload is **63.1 mW**, against 96.0 mW in release 1.0.1 and the goal of 86.4 mW (runs/power.rst). The run took 6 hours 35 minutes on this machine (2.0 GHz). Release 1.0.1 (dafe150) stays in the table below; its LEF and pin order are the same as release 1.1's. The checkout holds no tags.
 
 ## Releases
 
@@ -14,33 +14,33 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 |---|---|---|---|---|
 | 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
 | 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
-| 1.1 | not yet (RTL and clock tree at e11eb72) | `gating`, `dcsram` (clock tree and global route; `dcsram` through detailed route and the ECO stage's analysis) | no full run yet | not yet built |
+| 1.1 | a9489d9 | `gated` (clean `make signoff --record` of 12fae1b, its views committed at a9489d9 before its sign-off command), `dcsram` (the same databases, built apart); estimates in `gating` and `dcsram` | SIGNOFF PASS, 29 checks, with the block's own and hand-off checks; 63.1 mW | views/ at a9489d9: LEF and pin order as in 1.0.1, Liberty at SS, TT and FF and SDC per mode from run `gated` |
 
 ## Targets
 
-Figures are from run `order`: the database of `make signoff` from a clean checkout of b4bc5eb, and the sign-off run recorded in runs/signoff.csv on e68771e (the same database, with its views committed), unless the row says otherwise. Run `repeat`, a clean `make signoff` of d516d3d, rebuilt the same database and gave the same sign-off figures.
+Figures are from run `gated`, release 1.1: one `make signoff --record` from a clean checkout of 12fae1b, recorded in runs/signoff.csv, with the views committed at a9489d9 before its sign-off command, unless the row says otherwise. Release 1.0.1's figures (run `order`) are in runs/signoff.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | sign-off bench, `order`, e68771e |
-| Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | sign-off bench and gatesim, `order`, e68771e |
-| Core clock at SS | 888.9 ps | setup +21.0 ps at SS, +197.6 ps at TT, +263.1 ps at FF (func); shift +334.4, +370.7, +389.7 ps | full sign-off, `order`, e68771e |
-| Hold, every corner | met | +24.8 ps at SS, +14.8 ps at TT, +5.0 ps at FF, in both modes | full sign-off, `order`, e68771e |
-| Slew | at most 0.32 ns | met at SS, TT and FF (`electrical` passes) | full sign-off, `order`, e68771e |
-| Deck (DRC) | no class of marker beyond a stock block's | no marker of a rule that stock blocks do not break; 0 router markers | full sign-off, `order`, e68771e |
-| Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, `order`, e68771e |
-| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes | full sign-off, `order`, e68771e |
-| Starting utilization | 54% | 53.7% on the L, with the hold-buffer allowance; 54.9% after routing | `make check-utilization`, `order`, e68771e |
-| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 294.1 ps, largest 333.6 ps (a weight SRAM's clock pin), skew 60.3 ps; axi_clk: mean 296.8 ps, skew 5.0 ps. Sign-off, extracted: clk mean 255.1 ps, skew 51.5 ps | `make check-clock` and full sign-off, `order`, e68771e |
-| Clock-pin slew, port-register skew | at most 60 ps at TT, 44.4 ps | 28.2 ps, 31.2 ps | full sign-off, `order`, e68771e |
-| SLVT share | at most 28% of cells | 2.25% of 118,696 cells | `make check-vt`, `order`, e68771e |
-| Static IR drop | within 3% per rail | 1.45% (10.1 mV) at 96.0 mW, with the specification's SRAM powers | full sign-off, `order`, e68771e |
-| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,111 flip-flops, 39,313 bits shifted without error | `make check-scan` on the final netlist, `order`, e68771e |
-| Liberty models | within 5 ps of the block | worst arc 0.250 ps at SS, 0.173 ps at TT, 0.139 ps at FF (1,362 arcs each) | `make check-model`, `order`, e68771e |
-| Pair check | two abutted engines meet | setup +398.9 ps at SS; hold +71.4 ps at SS, +10.5 ps at FF, with 45 ps between the clock pins | `make check-pair`, `order`, e68771e |
-| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size) | 119,259 at synthesis, 119,005 placed after routing | sign-off `synth_cells` and `placed_cells`, `order`, e68771e |
-| Outline | `die_area_um2` at most 51,743 | 51,742.7 | full sign-off, `order`, e68771e |
-| Power at TT on the workload | at most 86.4 mW from release 1.1 (goal `power_mw`) | 96.0 mW in release 1.0.1 (not judged then); release 1.1 estimated at 63.4 mW at the clock tree, not yet signed off | full sign-off, `order`, e68771e; `make power-report` on the clock tree of `dcsram`, e11eb72 |
+| Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | sign-off bench, `gated`, a9489d9 |
+| Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | sign-off bench and gatesim, `gated`, a9489d9 |
+| Core clock at SS | 888.9 ps | setup +21.5 ps at SS, +154.9 ps at TT, +216.2 ps at FF (func); shift +354.2, +383.7, +399.1 ps (release 1.0.1: +21.0 ps at SS) | full sign-off, `gated`, a9489d9 |
+| Hold, every corner | met | +13.7 ps at SS, +9.2 ps at TT, +6.1 ps at FF, in both modes | full sign-off, `gated`, a9489d9 |
+| Slew | at most 0.32 ns | met at SS, TT and FF, worst 0.277 ns (`electrical` passes) | full sign-off, `gated`, a9489d9 |
+| Deck (DRC) | no class of marker beyond a stock block's | no marker of a rule that stock blocks do not break, in the 110 windows drawn; 0 router markers | full sign-off, `gated`, a9489d9 |
+| Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, `gated`, a9489d9 |
+| Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes | full sign-off, `gated`, a9489d9 |
+| Starting utilization | 54% | 53.0% on the L, with the hold-buffer allowance; 53.1% after routing | `make check-utilization`, `gated`, a9489d9 |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 300.1 ps, largest 341.8 ps (a gate-unit register), skew 62.7 ps; axi_clk: mean 304.8 ps, skew 9.6 ps. Sign-off, extracted: clk mean 259.5 ps, skew 57.6 ps. Above the 320 ps and 60 ps aimed at | `make check-clock` and full sign-off, `gated`, a9489d9 |
+| Clock-pin slew, port-register skew | at most 60 ps at TT, 44.4 ps | 37.7 ps, 34.5 ps | full sign-off, `gated`, a9489d9 |
+| SLVT share | at most 28% of cells | 1.06% of 114,936 cells | `make check-vt`, `gated`, a9489d9 |
+| Static IR drop | within 3% per rail | 0.57% (4.0 mV) on VSS, 0.32% on VDD, at 63.1 mW, with the specification's SRAM powers | full sign-off, `gated`, a9489d9 |
+| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,109 flip-flops, 39,315 bits shifted without error | `make check-scan` on the final netlist, `gated`, a9489d9 |
+| Liberty models | within 5 ps of the block | worst arc 0.254 ps at SS, 0.225 ps at TT, 0.146 ps at FF (1,362 arcs each) | `make check-model`, `gated`, a9489d9 |
+| Pair check | two abutted engines meet | setup +413.5 ps at SS; hold +87.5 ps at SS, +26.0 ps at FF (release 1.0.1: +10.5 ps), with 45 ps between the clock pins | `make check-pair`, `gated`, a9489d9 |
+| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size, release 1.0.1's RTL) | 116,057 at synthesis, 115,245 placed after routing | sign-off `synth_cells` and `placed_cells`, `gated`, a9489d9 |
+| Outline | `die_area_um2` at most 51,743 | 51,742.7 | full sign-off, `gated`, a9489d9 |
+| Power at TT on the workload | at most 86.4 mW from release 1.1 (goal `power_mw`) | 63.1 mW (96.0 mW in release 1.0.1); clock tree and gates 9.6 mW (21.0 mW), above the 9 mW aimed at | full sign-off, `gated`, a9489d9; `make power-report` on the same database (runs/power.rst) |
 
 The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um, for an L of 47,431 um2. Sign-off reports the bounding box as `die_area_um2`.
 
@@ -51,29 +51,29 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - Full RTL at C = 4 (rtl/), frozen at 10106d8 for release 1.0.1; the freeze moved to e11eb72 for release 1.1's clock gating, with its reason from the power report (specification, RTL freeze). Unit benches of the datapath and of the frame, state and AXI units (tests/unit/), and the top-level testbench of eleven runs (tb/).
 - Mutants: 29 of 30 and 18 of 20 are caught (bars 26 and 14). The three survivors left cannot be seen at the ports (tb/README.rst). Coverage is 99.92% of lines and 98.28% of branches (bar 90%), and runs in CI.
 - The flow from RTL to GDS in one `make signoff`: the designed L floorplan with one row pitch between stacked SRAMs, scan flip-flops on 16 chains, a port buffer at every port's pin, buffered trees for `scan_en` and `test_mode`, a leaf-level clock tree with slew repair after it (runs/clock_tree.rst), slew repair with a 20% margin at placement, after the tree and at global route, global and detailed routing on M1 to M7 with no router marker, an ECO stage on the routed database that swaps threshold voltage for setup, buffers nets whose extracted slew is over 300 ps, inserts delay cells for hold and routes again the nets whose VIA12 sits too near a cell's own V1, all routed incrementally (runs/route.rst, runs/signoff.rst), and the final database.
-- Timing: setup and hold met in `func` and `shift` at SS, TT and FF with extracted parasitics and 5% OCV, with 21.0 ps of setup at SS (runs/signoff.rst, runs/worst_paths.txt).
+- Timing: setup and hold met in `func` and `shift` at SS, TT and FF with extracted parasitics and 5% OCV, with 21.5 ps of setup at SS and 6.1 ps of hold at FF in release 1.1 (runs/signoff.rst, runs/worst_paths.txt).
 - Slew: the 36 to 39 pins over 0.32 ns of run `pins` are gone. The flow's repair works to a 20% margin, and the ECO stage buffered the one net left over its 300 ps target (311 ps, 84 loads, six buffers) in run `slew` (runs/signoff.rst).
 - Deck: the V1.S.2 markers of runs `pins` and `slew` came from the router's VIA12 onto the M1 of an ICGx8DC CLK pin, 18 nm diagonally from the V1 that the cell draws in the same pin, where the technology LEF gives the router 18 nm and the deck wants 23 nm. The ECO stage finds such pairs on the routed database and routes their nets again around a V1 blockage. In run `cuts` it found the two pairs that the deck had marked and left none, and the deck found no marker; in run `order` it found and removed two other such pairs, and the deck again found no marker (runs/signoff.rst).
 - The clock tree: every register and SRAM clock pin one leaf stage below the tree, within the insertion, skew, clock-pin slew and port-skew limits.
 - Routing: the two M4 markers of runs `base` and `leaf` are gone with the gap between stacked SRAMs; the router and the ECO left no marker, and sign-off's routing check passes.
-- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass in runs `order` and `repeat` on their final database.
-- The ECO stage's marker comparison: 0 markers after the ECO against 0 before on runs `pins`, `slew`, `cuts` and `order`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
+- The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass in runs `order`, `repeat` and `gated` on their final database.
+- The ECO stage's marker comparison: 0 markers after the ECO against 0 before on runs `pins`, `slew`, `cuts`, `order` and `gated`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
-- Repeatability: the flow sorts pins, scan flops and clock sinks by name (612ac13), and run `repeat`, a clean `make signoff` of d516d3d, rebuilt every stage database of run `order` with the same SHA-1 and gave SIGNOFF PASS at its first verdict (runs/signoff.rst).
+- Repeatability: the flow sorts pins, scan flops and clock sinks by name (612ac13), and run `repeat`, a clean `make signoff` of d516d3d, rebuilt every stage database of run `order` with the same SHA-1 and gave SIGNOFF PASS at its first verdict; in release 1.1, runs `gated` and `dcsram`, built apart, have the same SHA-1 at every stage (runs/signoff.rst).
 - CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on e11eb72 in 29 minutes 43 seconds (runs/ci.rst).
 - Power report of release 1.0.1 by group and by unit, and where its switching serves no function (`make power-report`, runs/power.rst): the SRAM clock pins took 24.2 mW, 18.1 mW of it in cycles with no access, and 4,622 registers took every clock edge though most change in under 1% of cycles. The specification has a Power section that derives the figure by group.
+- Release 1.1, power recovery (runs/power.rst): clock gates on the SRAM clocks and read data and on the idle register banks (e11eb72), and clock leaf drivers sized by their load. Power at TT on the workload 63.1 mW against 96.0 mW (goal 86.4 mW), by group before and after (mW): SRAM Liberty 25.27 to 7.23, tree 17.30 to 7.59, clock gates 3.73 to 1.99, register clock pins 7.98 to 5.21, other register power 4.80 to 4.38, combinational logic 14.85 to 14.64, flat SRAM power 22.00 unchanged. Every target of release 1.0.1 stays met in run `gated`, with SIGNOFF PASS.
 
 ## Open
 
 | Item | State |
 |---|---|
-| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. Probes of seeds 4 to 15 (`scripts/drc_probe.sh`) show that 15 seeds draw only 353 windows, never the SRAM columns or the notch, and that 13 full runs (about 43 core-hours) would judge them all (runs/deck_coverage.rst). The cover on release 1.1's GDS has not run |
+| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. On release 1.1's GDS only the sign-off run's own draw was judged (no marker outside the stock rules); probes of seeds 4 and 16 to 40 (`scripts/drc_probe.sh`) draw 368 windows, never the SRAM columns or the notch, and 21 full runs (about 70 core-hours) would judge them all. A full run of seed 16 beside the clean run's route was stopped by the out-of-memory killer (runs/deck_coverage.rst) |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
-| Cell count | 2.5 times the requirement's 48,000 cells. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
-| Release 1.1 | no full run yet. The RTL and clock tree (e11eb72) are judged at the clock tree and global route only: 63.4 mW estimated, `clk` largest insertion 341.8 ps and skew 62.7 ps at SS, global route with no overflow; detailed route with no marker in 1 hour 50 minutes, and the ECO stage's analysis at +21.5 ps setup at SS and +6.1 ps hold at FF before it was stopped (runs/power.rst). One clean `make signoff` with `--record` is still to run, and with it the goal of at most 86.4 mW |
-| Clock power | in release 1.0.1 the tree and gates took 21.0 mW of 96.0 mW (sign-off's `clock_power_mw`). Release 1.1's estimate puts the tree and gates at 10.0 mW, above the 9 mW aimed at: the builder's 260 SLVT BUFx12 take 5.5 mW, and LVT there would add about 15 ps to an insertion delay that is already 341.8 ps |
+| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size, release 1.0.1's RTL) | 116,057 at synthesis, 115,245 placed after routing | sign-off `synth_cells` and `placed_cells`, `gated`, a9489d9 |
+| Clock power | the tree buffers and clock gates take 9.58 mW in release 1.1 (21.03 mW in release 1.0.1), above the 9 mW aimed at: the builder's 260 SLVT BUFx12 take 5.09 mW, and LVT there would add about 15 ps to an insertion delay that is already 341.8 ps. Not tried |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
-| Margins | met, but thin: the pair check's hold at FF is +10.5 ps, so the margin between neighbours is used up at about 55 ps between their clock pins (76 ps in run `cuts`), and the largest clk insertion, 333.6 ps, is above the 320 ps aimed at for margin. Neither was worked on after run `order` |
+| Margins | met: the pair check's hold at FF is +26.0 ps (+10.5 ps in release 1.0.1), so the margin between neighbours is used up at about 71 ps between their clock pins. The largest clk insertion, 341.8 ps, and the skew, 62.7 ps, are above the 320 ps and 60 ps aimed at for margin |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
 
 ## Using it
