@@ -201,6 +201,10 @@ timing), ``signoff run --only lock,design,bench,mutants,coverage`` (lock 3 of 3,
 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2), the flow through global
 placement with its checks, and ``signoff run --early``.
 
+A rehearsal on a clean clone of a5f7646 (release 1.1 signed off: views and records only
+changed since e11eb72's inputs), the same way, beside a drc run of six threads, passed in
+26 minutes 15 seconds (exit status 0), ending ``ci: make ci passed in 26 min 15 s``.
+
 Not checked
 -----------
 

@@ -165,10 +165,20 @@ to 9, 15 to 17, 22 or 23 in rows 13 to 20) and the notch, and 26 seeds draw 368 
 full runs, about 70 core-hours at about 200 core-minutes each, and still leaves 182
 windows that no seed drew, 42 of them in the notch.
 
-Not done on release 1.1's GDS: any full run of the deck beyond the sign-off command's own
-draw in run ``gated``. A full run of seed 16 beside the clean run's detailed route was
-stopped by the kernel's out-of-memory killer (its Python process at 3.7 GB, beside the
-router's 41 GB) before it judged a window, and the detailed route and the ECO stage's
-route of a clean run leave no room for another. The cover is open: the next step is the
-21 picked seeds, run side by side when no route is running, and a record of the windows
-that no seed draws.
+A first full run of seed 16 beside the clean run's detailed route was stopped by the
+kernel's out-of-memory killer (its Python process at 3.7 GB, beside the router's 41 GB)
+before it judged a window; the detailed route and the ECO stage's route of a clean run
+leave no room for another. Once run ``gated`` had ended, seed 16 ran in full on its GDS
+(``signoff run signoff/dewberry_gru.toml --only drc --seed 16 -j 6 --out ...``, 1,519 s)
+and passed. With the sign-off command's own draw in run ``gated``, ``scripts/drc_windows.py
+241.056 214.65 25 22`` on the two folders gives::
+
+    dewberry_gru: pass, 110 windows (110 not judged before), 0 markers outside the stock rules, 104080 stock markers
+    rel11_seed16: pass, 110 windows (77 not judged before), 0 markers outside the stock rules, 103773 stock markers
+    judged together: 187 of 550 windows
+    never judged: 363, of which 42 lie in the notch and hold no cell (marked n)
+
+The cover is open: 187 of the 368 windows that the probes draw have been judged on
+release 1.1's GDS, with no marker outside the stock rules. The next step is the other 20
+picked seeds, run side by side when no route is running, and a record of the windows that
+no seed draws.

@@ -60,7 +60,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - The ECO stage's marker comparison: 0 markers after the ECO against 0 before on runs `pins`, `slew`, `cuts`, `order` and `gated`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
 - Repeatability: the flow sorts pins, scan flops and clock sinks by name (612ac13), and run `repeat`, a clean `make signoff` of d516d3d, rebuilt every stage database of run `order` with the same SHA-1 and gave SIGNOFF PASS at its first verdict; in release 1.1, runs `gated` and `dcsram`, built apart, have the same SHA-1 at every stage (runs/signoff.rst).
-- CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on e11eb72 in 29 minutes 43 seconds (runs/ci.rst).
+- CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on a5f7646 in 26 minutes 15 seconds (runs/ci.rst).
 - Power report of release 1.0.1 by group and by unit, and where its switching serves no function (`make power-report`, runs/power.rst): the SRAM clock pins took 24.2 mW, 18.1 mW of it in cycles with no access, and 4,622 registers took every clock edge though most change in under 1% of cycles. The specification has a Power section that derives the figure by group.
 - Release 1.1, power recovery (runs/power.rst): clock gates on the SRAM clocks and read data and on the idle register banks (e11eb72), and clock leaf drivers sized by their load. Power at TT on the workload 63.1 mW against 96.0 mW (goal 86.4 mW), by group before and after (mW): SRAM Liberty 25.27 to 7.23, tree 17.30 to 7.59, clock gates 3.73 to 1.99, register clock pins 7.98 to 5.21, other register power 4.80 to 4.38, combinational logic 14.85 to 14.64, flat SRAM power 22.00 unchanged. Every target of release 1.0.1 stays met in run `gated`, with SIGNOFF PASS.
 
@@ -68,7 +68,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 | Item | State |
 |---|---|
-| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. On release 1.1's GDS only the sign-off run's own draw was judged (no marker outside the stock rules); probes of seeds 4 and 16 to 40 (`scripts/drc_probe.sh`) draw 368 windows, never the SRAM columns or the notch, and 21 full runs (about 70 core-hours) would judge them all. A full run of seed 16 beside the clean run's route was stopped by the out-of-memory killer (runs/deck_coverage.rst) |
+| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. On release 1.1's GDS the sign-off run's own draw and seed 16 judged 187 windows together, with no marker outside the stock rules; probes of seeds 4 and 16 to 40 (`scripts/drc_probe.sh`) draw 368 windows, never the SRAM columns or the notch, and 21 full runs (about 70 core-hours) would judge them all, of which 20 have not run (runs/deck_coverage.rst) |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size, release 1.0.1's RTL) | 116,057 at synthesis, 115,245 placed after routing | sign-off `synth_cells` and `placed_cells`, `gated`, a9489d9 |
 | Clock power | the tree buffers and clock gates take 9.58 mW in release 1.1 (21.03 mW in release 1.0.1), above the 9 mW aimed at: the builder's 260 SLVT BUFx12 take 5.09 mW, and LVT there would add about 15 ps to an insertion delay that is already 341.8 ps. Not tried |
