@@ -20,6 +20,9 @@ them; the picked seeds are then run in full. A probe judges nothing.
 With --map it prints the die as a grid, north row first: for each window the number of
 folders (runs or probes) that drew it, + for ten or more, and . for none.
 
+The windows found in a folder are written to OUT/drc/windows.txt and read from there on
+later calls, so the clips may be deleted once read.
+
 Needs KLayout's Python module (klayout.db).
 """
 import json
@@ -32,6 +35,7 @@ import klayout.db as kdb
 # Floorplan)
 NOTCH_WIDTH_UM = 60.264
 NOTCH_HEIGHT_UM = 71.550
+CACHE = "windows.txt"
 
 
 def window_of(path, width, height, columns, rows):
@@ -53,15 +57,36 @@ def window_of(path, width, height, columns, rows):
 
 
 def clip_windows(out, width, height, columns, rows):
+    # The windows found in a folder are kept in drc/windows.txt, so that the clips (about
+    # 0.8 GB a run) can be deleted once read; the sign-off command empties its --out
+    # folder on each run, which takes the file with it
+    cache = out / "drc" / CACHE
+    grid = f"{width} {height} {columns} {rows}"
+    if cache.exists():
+        lines = cache.read_text().splitlines()
+        if len(lines) < 2 or lines[1] != f"grid {grid}":
+            sys.exit(f"drc_windows: {cache} is not for the grid {grid}")
+        windows = []
+        for line in lines[2:]:
+            fields = line.split()
+            if len(fields) != 3 or not fields[0].startswith("window"):
+                sys.exit(f"drc_windows: unparsed line in {cache}: {line!r}")
+            windows.append((int(fields[1]), int(fields[2])))
+        if not windows:
+            sys.exit(f"drc_windows: {cache} lists no window")
+        return windows
     clips = sorted((out / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
     if not clips:
         sys.exit(f"drc_windows: no window clips in {out / 'drc'}")
     windows = []
+    rows_out = ["# written by scripts/drc_windows.py from the clips drc/windowK.gds", f"grid {grid}"]
     for clip in clips:
         window = window_of(clip, width, height, columns, rows)
         if window is None:
             sys.exit(f"drc_windows: no cell layer in {clip}")
         windows.append(window)
+        rows_out.append(f"{clip.stem} {window[0]} {window[1]}")
+    cache.write_text("\n".join(rows_out) + "\n")
     return windows
 
 

@@ -70,7 +70,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 |---|---|
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. On release 1.1's GDS the sign-off run's own draw and seed 16 judged 187 windows together, with no marker outside the stock rules; probes of seeds 4 and 16 to 40 (`scripts/drc_probe.sh`) draw 368 windows, never the SRAM columns or the notch, and 21 full runs (about 70 core-hours) would judge them all, of which 20 have not run (runs/deck_coverage.rst) |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
-| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size, release 1.0.1's RTL) | 116,057 at synthesis, 115,245 placed after routing | sign-off `synth_cells` and `placed_cells`, `gated`, a9489d9 |
+| Cell count | 2.4 times the requirements' about 48,000 cells: 116,057 at synthesis in release 1.1. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
 | Clock power | the tree buffers and clock gates take 9.58 mW in release 1.1 (21.03 mW in release 1.0.1), above the 9 mW aimed at: the builder's 260 SLVT BUFx12 take 5.09 mW, and LVT there would add about 15 ps to an insertion delay that is already 341.8 ps. Not tried |
 | Mutant survivors | three survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, and frame read captures in idle cycles |
 | Margins | met: the pair check's hold at FF is +26.0 ps (+10.5 ps in release 1.0.1), so the margin between neighbours is used up at about 71 ps between their clock pins. The largest clk insertion, 341.8 ps, and the skew, 62.7 ps, are above the 320 ps and 60 ps aimed at for margin |
