@@ -303,4 +303,24 @@ power-report:
 	python3 scripts/power_activity.py $(POWER_OUT)/instances.tsv $(POWER_ACTIVITY) $(WORKLOAD_CYCLE_NS) > $(POWER_OUT)/activity.md
 	cat $(POWER_OUT)/groups.md
 
+# Deck coverage
+# The drc check draws 110 of the die's 550 windows; --seed draws others. Each seed of
+# DECK_SEEDS runs the check on the final GDS with its own --out under DECK_OUT, DECK_RUNS
+# side by side at DECK_JOBS threads each (about 45 minutes a seed at 3 threads), unless
+# it passed before on a GDS of the same SHA-1. scripts/drc_windows.py then lists the
+# windows that the sign-off run's own draw (DECK_FROM) and each seed judged, their markers
+# outside the stock rules, and the windows that none judged with the placed cells in them.
+# The seeds were picked, one by one for the most windows added, from probes of seeds 4 and
+# 16 to 60 on release 1.1's GDS (scripts/drc_probe.sh, runs/deck_coverage.rst). The
+# target fails if any seed's check fails or cannot run.
+DECK_SEEDS ?= 16 40 21 19 34 35 37 32 27 24 41 47 49 25 18 31 33 4 22 28 29 39 43 44 45 50 57 59 60
+DECK_JOBS  ?= 3
+DECK_RUNS  ?= 5
+DECK_OUT   ?= build/deck
+DECK_FROM  ?= build/signoff/dewberry_gru
+
+.PHONY: deck-coverage
+deck-coverage: final
+	bash scripts/deck_coverage.sh $(DECK_OUT) $(DECK_FROM) $(DECK_JOBS) $(DECK_RUNS) $(DECK_SEEDS)
+
 include mk/handoff.mk

@@ -2,6 +2,7 @@
 """Which windows of the die the deck judged, over several runs of the drc check.
 
 Usage: drc_windows.py [--plan | --map] DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]
+       drc_windows.py --def FINAL.def [--lef MACRO.lef ...] DIE_WIDTH_UM ... OUT [OUT ...]
 
 Each OUT is the --out folder of one `signoff run ... --only drc --seed N`. The check cuts
 the die into COLUMNS by ROWS equal windows (25 by 22 for this block: 550 windows of about
@@ -19,6 +20,12 @@ them; the picked seeds are then run in full. A probe judges nothing.
 
 With --map it prints the die as a grid, north row first: for each window the number of
 folders (runs or probes) that drew it, + for ten or more, and . for none.
+
+With --def, the never-judged windows are weighed against the final DEF: for each one the
+count of placed cells other than fill, decap, tap cells and macros (the cells that the
+sign-off command counts as placed_cells), and whether it lies under a macro (marked s when
+its middle lies inside a macro whose size the --lef files give). Their sum says how much of
+the logic no seed judged.
 
 The windows found in a folder are written to OUT/drc/windows.txt and read from there on
 later calls, so the clips may be deleted once read.
@@ -90,6 +97,68 @@ def clip_windows(out, width, height, columns, rows):
     return windows
 
 
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+
+
+def macro_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        macro = None
+        for line in pathlib.Path(lef).read_text().splitlines():
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "MACRO":
+                macro = fields[1]
+            elif macro and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                sizes[macro] = (float(fields[1]), float(fields[3].rstrip(";")))
+    if lefs and not sizes:
+        sys.exit(f"drc_windows: no MACRO with a SIZE in {' '.join(lefs)}")
+    return sizes
+
+
+def def_contents(path, sizes, width, height, columns, rows):
+    """Placed logic cells per window and the boxes of the macros, from a DEF"""
+    units = None
+    cells = {}
+    macros = []
+    placed = 0
+    inside = False
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "UNITS" and len(fields) >= 4:
+            units = int(fields[3])
+        elif fields[0] == "COMPONENTS":
+            inside = True
+        elif fields[0] == "END" and len(fields) > 1 and fields[1] == "COMPONENTS":
+            break
+        elif inside and fields[0] == "-":
+            if "PLACED" in fields:
+                at = fields.index("PLACED")
+            elif "FIXED" in fields:
+                at = fields.index("FIXED")
+            else:
+                sys.exit(f"drc_windows: unplaced component in {path}: {line.strip()!r}")
+            if units is None:
+                sys.exit(f"drc_windows: no UNITS before the COMPONENTS of {path}")
+            master = fields[2]
+            x, y = int(fields[at + 2]) / units, int(fields[at + 3]) / units
+            if master in sizes:
+                w, h = sizes[master]
+                if fields[at + 5] in ("E", "W", "FE", "FW"):
+                    w, h = h, w
+                macros.append((x, y, x + w, y + h))
+                continue
+            if master.startswith(PHYSICAL_ONLY):
+                continue
+            window = (min(int(x / (width / columns)), columns - 1), min(int(y / (height / rows)), rows - 1))
+            cells[window] = cells.get(window, 0) + 1
+            placed += 1
+    if not inside or placed == 0:
+        sys.exit(f"drc_windows: no placed cell in the COMPONENTS of {path}")
+    return cells, macros, placed
+
+
 def plan(args):
     width, height = float(args[0]), float(args[1])
     columns, rows = int(args[2]), int(args[3])
@@ -136,12 +205,26 @@ def main():
             sys.exit("usage: drc_windows.py --plan DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
         plan(sys.argv[2:])
         return
-    if len(sys.argv) < 6:
-        sys.exit("usage: drc_windows.py [--plan] DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
-    width, height = float(sys.argv[1]), float(sys.argv[2])
-    columns, rows = int(sys.argv[3]), int(sys.argv[4])
+    args = sys.argv[1:]
+    def_file = None
+    lefs = []
+    while args and args[0] in ("--def", "--lef"):
+        if len(args) < 2:
+            sys.exit(f"drc_windows: {args[0]} needs a file")
+        if args[0] == "--def":
+            def_file = args[1]
+        else:
+            lefs.append(args[1])
+        args = args[2:]
+    if lefs and not def_file:
+        sys.exit("drc_windows: --lef goes with --def")
+    if len(args) < 5:
+        sys.exit("usage: drc_windows.py [--plan | --map | --def DEF [--lef LEF ...]] "
+                 "DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
+    width, height = float(args[0]), float(args[1])
+    columns, rows = int(args[2]), int(args[3])
     judged = set()
-    for out in sys.argv[5:]:
+    for out in args[4:]:
         out = pathlib.Path(out)
         report = out / "report.json"
         if not report.exists():
@@ -172,6 +255,23 @@ def main():
     print(f"never judged: {len(never)}, of which {empty} lie in the notch and hold no cell (marked n)")
     if never:
         print("  " + " ".join(never))
+    if def_file:
+        cells, macros, placed = def_contents(def_file, macro_sizes(lefs), width, height, columns, rows)
+        weighed = []
+        left = 0
+        under = 0
+        for name in never:
+            c, r = (int(v) for v in name.rstrip("n").split(","))
+            x, y = (c + 0.5) * width / columns, (r + 0.5) * height / rows
+            in_macro = any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in macros)
+            under += in_macro
+            count = cells.get((c, r), 0)
+            left += count
+            weighed.append(f"{name}{'s' if in_macro else ''}:{count}")
+        print(f"placed cells in the never-judged windows: {left} of {placed} ({100 * left / placed:.2f}%); "
+              f"{under} of the windows lie under a macro (marked s), {len(macros)} macros")
+        print(f"never judged, with their placed cells: " + " ".join(w for w in weighed if not w.endswith(":0")))
+        print(f"never judged and holding no placed cell: {sum(1 for w in weighed if w.endswith(':0'))}")
 
 
 if __name__ == "__main__":
