@@ -16,7 +16,9 @@ marked n when it lies in the notch of the L (no cell there).
 With --plan the folders are probes: drc runs stopped once their clips were written,
 before the deck ran. The script then picks seeds greedily, each adding the most windows
 not yet drawn, until the picked seeds draw every window that any probe drew, and prints
-them; the picked seeds are then run in full. A probe judges nothing.
+them; the picked seeds are then run in full. A probe judges nothing. With --given N, the
+first N folders count as judged already (runs that have passed, or are running) and the
+seeds are picked from the others to add what those do not draw.
 
 With --map it prints the die as a grid, north row first: for each window the number of
 folders (runs or probes) that drew it, + for ten or more, and . for none.
@@ -159,9 +161,23 @@ def def_contents(path, sizes, width, height, columns, rows):
     return cells, macros, placed
 
 
+def grid(args):
+    try:
+        return float(args[0]), float(args[1]), int(args[2]), int(args[3])
+    except (ValueError, IndexError):
+        sys.exit(f"drc_windows: expected DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS, got {' '.join(args[:4])}")
+
+
 def plan(args):
-    width, height = float(args[0]), float(args[1])
-    columns, rows = int(args[2]), int(args[3])
+    given = 0
+    if args and args[0] == "--given":
+        if len(args) < 2 or not args[1].isdigit():
+            sys.exit("drc_windows: --given needs a count")
+        given = int(args[1])
+        args = args[2:]
+    if len(args) < 5 + given:
+        sys.exit("usage: drc_windows.py --plan [--given N] DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
+    width, height, columns, rows = grid(args)
     drawn = {}
     for out in args[4:]:
         out = pathlib.Path(out)
@@ -169,20 +185,26 @@ def plan(args):
         if len(windows) < 100:
             sys.exit(f"drc_windows: {out} holds only {len(windows)} clips; the probe stopped too early")
         drawn[out.name] = windows
+    names = [pathlib.Path(out).name for out in args[4:]]
     every = set().union(*drawn.values())
-    covered = set()
+    covered = set().union(set(), *(drawn[name] for name in names[:given]))
+    candidates = [name for name in names[given:] if name not in names[:given]]
     picked = []
     while covered != every:
-        name = max(sorted(drawn), key=lambda n: len(drawn[n] - covered))
-        picked.append(name)
+        name = max(sorted(candidates), key=lambda n: len(drawn[n] - covered))
+        picked.append(f"{name}(+{len(drawn[name] - covered)})" if given else name)
         covered |= drawn[name]
-    print(f"{len(drawn)} probes draw {len(every)} of {columns * rows} windows; "
-          f"{len(picked)} of them draw all of those: {' '.join(picked)}")
+    if given:
+        print(f"{len(drawn)} folders draw {len(every)} of {columns * rows} windows; the first {given} draw "
+              f"{len(set().union(set(), *(drawn[n] for n in names[:given])))}, and {len(picked)} more draw the rest "
+              f"(windows each adds): {' '.join(picked)}")
+    else:
+        print(f"{len(drawn)} probes draw {len(every)} of {columns * rows} windows; "
+              f"{len(picked)} of them draw all of those: {' '.join(picked)}")
 
 
 def draw_map(args):
-    width, height = float(args[0]), float(args[1])
-    columns, rows = int(args[2]), int(args[3])
+    width, height, columns, rows = grid(args)
     count = {}
     for out in args[4:]:
         for window in set(clip_windows(pathlib.Path(out), width, height, columns, rows)):
@@ -201,8 +223,6 @@ def main():
         draw_map(sys.argv[2:])
         return
     if len(sys.argv) > 1 and sys.argv[1] == "--plan":
-        if len(sys.argv) < 7:
-            sys.exit("usage: drc_windows.py --plan DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
         plan(sys.argv[2:])
         return
     args = sys.argv[1:]
@@ -221,8 +241,7 @@ def main():
     if len(args) < 5:
         sys.exit("usage: drc_windows.py [--plan | --map | --def DEF [--lef LEF ...]] "
                  "DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS OUT [OUT ...]")
-    width, height = float(args[0]), float(args[1])
-    columns, rows = int(args[2]), int(args[3])
+    width, height, columns, rows = grid(args)
     judged = set()
     for out in args[4:]:
         out = pathlib.Path(out)

@@ -88,4 +88,6 @@ It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_g
 
 `make power-report` writes the power of every instance on the workload, by group and by unit, with the SRAM, clock gate and ungated register tables, from the sign-off command's folder (runs/power.rst).
 
+`make deck-coverage` runs the sign-off command's drc check on the final GDS with each of the picked seeds (`DECK_SEEDS`), five side by side at three threads each, about 45 minutes a seed, and lists the windows that they and the sign-off run judged, their markers outside the stock rules, and the windows that none judged with the placed cells in them (runs/deck_coverage.rst). It needs a finished `make signoff` and takes about 4 hours 30 minutes on this machine for 29 seeds.
+
 The documents are in doc/: the specification (plan.rst), the interface (interface.rst), the activation tables (tables.rst) and the review table (design_review.rst). Run records are in runs/.
