@@ -406,3 +406,6 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers; no deck marker outside the stock rules
      - 16,071
      - signoff.rst
+
+The drc check's further runs on release 1.0.1's and release 1.1's GDS, each with its own
+seed, and the windows that they judged are recorded in deck_coverage.rst.

@@ -205,6 +205,12 @@ A rehearsal on a clean clone of a5f7646 (release 1.1 signed off: views and recor
 changed since e11eb72's inputs), the same way, beside a drc run of six threads, passed in
 26 minutes 15 seconds (exit status 0), ending ``ci: make ci passed in 26 min 15 s``.
 
+A rehearsal on a clean clone of 970e552 (the deck coverage target and its scripts; no
+design or flow input changed since a5f7646), with an empty HOME and a copy of the shared
+folder beside it, ran beside five and then three drc runs of three threads each (load
+average 11 to 15 on 15 cores). It passed in 31 minutes 55 seconds (exit status 0), ending
+``ci: make ci passed in 31 min 55 s``. The commits after it change only documents.
+
 Not checked
 -----------
 

@@ -27,7 +27,7 @@ Figures are from run `gated`, release 1.1: one `make signoff --record` from a cl
 | Core clock at SS | 888.9 ps | setup +21.5 ps at SS, +154.9 ps at TT, +216.2 ps at FF (func); shift +354.2, +383.7, +399.1 ps (release 1.0.1: +21.0 ps at SS) | full sign-off, `gated`, a9489d9 |
 | Hold, every corner | met | +13.7 ps at SS, +9.2 ps at TT, +6.1 ps at FF, in both modes | full sign-off, `gated`, a9489d9 |
 | Slew | at most 0.32 ns | met at SS, TT and FF, worst 0.277 ns (`electrical` passes) | full sign-off, `gated`, a9489d9 |
-| Deck (DRC) | no class of marker beyond a stock block's | no marker of a rule that stock blocks do not break, in the 110 windows drawn; 0 router markers | full sign-off, `gated`, a9489d9 |
+| Deck (DRC) | no class of marker beyond a stock block's | no marker of a rule that stock blocks do not break, in the 110 windows drawn, nor in the 385 windows that the sign-off draw and 29 further seeds judge together (165 never drawn, holding 0.17% of the placed cells); 0 router markers | full sign-off, `gated`, a9489d9; `make deck-coverage` on its GDS (runs/deck_coverage.rst) |
 | Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | bench checker and `check-chain`, `gated`, a9489d9 |
 | Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes | full sign-off, `gated`, a9489d9 |
 | Starting utilization | 54% | 53.0% on the L, with the hold-buffer allowance; 53.1% after routing | `make check-utilization`, `gated`, a9489d9 |
@@ -57,10 +57,11 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - The clock tree: every register and SRAM clock pin one leaf stage below the tree, within the insertion, skew, clock-pin slew and port-skew limits.
 - Routing: the two M4 markers of runs `base` and `leaf` are gone with the gap between stacked SRAMs; the router and the ECO left no marker, and sign-off's routing check passes.
 - The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers within 10 um of their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst, runs/ci.rst). All pass in runs `order`, `repeat` and `gated` on their final database.
+- Deck coverage on release 1.1's GDS: 385 of the 550 windows judged by the sign-off run's draw and 29 further seeds, every window that any of 46 probed seeds draws, with no marker outside the stock rules (runs/deck_coverage.rst). The 165 windows that no seed draws stay open, below.
 - The ECO stage's marker comparison: 0 markers after the ECO against 0 before on runs `pins`, `slew`, `cuts`, `order` and `gated`, and seen to stop the stage with an allowance of -1 marker (runs/route.rst).
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, netlist with supply pins, SPEF per corner, SDC per mode and the pin order; `make check-model`, `check-pair` and `check-handoff` pass, and the integration notes are in doc/integration.rst (runs/handoff_views.rst). The LEF part of review case R9 is closed.
 - Repeatability: the flow sorts pins, scan flops and clock sinks by name (612ac13), and run `repeat`, a clean `make signoff` of d516d3d, rebuilt every stage database of run `order` with the same SHA-1 and gave SIGNOFF PASS at its first verdict; in release 1.1, runs `gated` and `dcsram`, built apart, have the same SHA-1 at every stage (runs/signoff.rst).
-- CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on a5f7646 in 26 minutes 15 seconds (runs/ci.rst).
+- CI installs missing Debian and Python packages and passed on clean clones with an empty HOME, most recently on 970e552 in 31 minutes 55 seconds beside five drc runs (runs/ci.rst).
 - Power report of release 1.0.1 by group and by unit, and where its switching serves no function (`make power-report`, runs/power.rst): the SRAM clock pins took 24.2 mW, 18.1 mW of it in cycles with no access, and 4,622 registers took every clock edge though most change in under 1% of cycles. The specification has a Power section that derives the figure by group.
 - Release 1.1, power recovery (runs/power.rst): clock gates on the SRAM clocks and read data and on the idle register banks (e11eb72), and clock leaf drivers sized by their load. Power at TT on the workload 63.1 mW against 96.0 mW (goal 86.4 mW), by group before and after (mW): SRAM Liberty 25.27 to 7.23, tree 17.30 to 7.59, clock gates 3.73 to 1.99, register clock pins 7.98 to 5.21, other register power 4.80 to 4.38, combinational logic 14.85 to 14.64, flat SRAM power 22.00 unchanged. Every target of release 1.0.1 stays met in run `gated`, with SIGNOFF PASS.
 
@@ -68,7 +69,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 | Item | State |
 |---|---|
-| Deck coverage | the deck judges 110 of the block's 550 windows on each run. Seeds 1 to 3 on release 1.0.1's GDS judged 228 windows together and found no marker outside the stock rules. On release 1.1's GDS the sign-off run's own draw and seed 16 judged 187 windows together, with no marker outside the stock rules; probes of seeds 4 and 16 to 40 (`scripts/drc_probe.sh`) draw 368 windows, never the SRAM columns or the notch, and 21 full runs (about 70 core-hours) would judge them all, of which 20 have not run (runs/deck_coverage.rst) |
+| Deck coverage | the deck judges 110 of the block's 550 windows on each run, and `--seed` draws others. On release 1.1's GDS the sign-off run's own draw and 29 seeds judged 385 windows together with no marker outside the stock rules (`make deck-coverage`, runs/deck_coverage.rst); that is every window that 46 probed seeds draw. 165 windows were never judged: 42 in the empty notch, 68 under the SRAMs (black boxes), and 55 near the die's edges, mostly the south-west corner. Together they hold 197 of the 115,245 placed cells (0.17%), besides fill, decap and tap cells and routing, which the deck has not read; more seeds hardly reach them |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.4 times the requirements' about 48,000 cells: 116,057 at synthesis in release 1.1. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
 | Clock power | the tree buffers and clock gates take 9.58 mW in release 1.1 (21.03 mW in release 1.0.1), above the 9 mW aimed at: the builder's 260 SLVT BUFx12 take 5.09 mW, and LVT there would add about 15 ps to an insertion delay that is already 341.8 ps. Not tried |
