@@ -147,7 +147,12 @@ ci-layout: place
 	$(MAKE) --no-print-directory ci-checks check-floorplan early
 
 ci:
-	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function ci-layout
+	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function ci-layout ci-eco
+
+# Release 1.2's patches must apply, and its bench must pass on the patched RTL
+.PHONY: ci-eco
+ci-eco: eco-cases
+	signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench
 
 # Clock tree, routing, ECO and the final database
 # Each stage restarts when its own inputs change. The ECO stage reads the routed database
@@ -324,3 +329,91 @@ deck-coverage: final
 	bash scripts/deck_coverage.sh $(DECK_OUT) $(DECK_FROM) $(DECK_JOBS) $(DECK_RUNS) $(DECK_SEEDS)
 
 include mk/handoff.mk
+
+# Release 1.2 sources
+# Release 1.1's RTL, model, generator and testbench stay as they are. The saturation
+# status is a set of patches in eco/saturation, applied in name order to a copy.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/saturation/*.patch))
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "eco-sources: applying $$patch"; \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+
+# Case files of the patched generator, which must write release 1.1's own cases unchanged
+.PHONY: eco-cases
+eco-cases: eco-sources
+	cd $(ECO_SRC) && python3 tests/gen_cases.py
+	@for file in tests/cases/*.hex; do cmp -s $$file $(ECO_SRC)/$$file || { echo "eco-cases: $$file changed"; exit 1; }; done
+
+# Release 1.2 synthesis
+# The patched RTL goes through release 1.1's synthesis script unchanged, in a variant of
+# its own, so that the registers keep release 1.1's names.
+ECO_NAME      := saturation
+ECO_SYNTH     := build/eco/synth
+ECO_SRC_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
+ECO_ORFS       = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(ECO_NAME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	VERILOG_FILES="$(abspath $(ECO_SRC_FILES))" \
+	VERILOG_INCLUDE_DIRS=""
+ECO_STAMPS    := $(WORK_HOME)/stamps/$(ECO_NAME)
+ECO_RESULTS_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_NAME)
+
+$(ECO_STAMPS)/synth.md5: eco-sources
+	@mkdir -p $(@D)
+	@md5sum eco/design.json $(ECO_SRC_FILES) $(SYNTH_SETTINGS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synth: inputs changed"; fi
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/1_2_yosys.v
+
+$(ECO_SYNTH)/1_2_yosys.v: $(ECO_STAMPS)/synth.md5
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	mkdir -p $(ECO_SYNTH)
+	cp $(ECO_RESULTS_DIR)/1_2_yosys.v $(ECO_RESULTS_DIR)/1_synth.odb $(ECO_SYNTH)/
+
+# Release 1.2 ECO on release 1.1's final database
+# The cones of the new and changed registers are found by comparing the two synthesis
+# netlists, then copied into a copy of release 1.1's final database. The stage places,
+# clocks, stitches and routes them with every other cell locked (flow/scripts/saturation_eco.tcl).
+ECO_STAGE_INPUTS = flow/scripts/saturation_cones.py flow/scripts/saturation_flat.tcl flow/scripts/saturation_eco.tcl \
+	flow/settings/eco.mk
+
+$(ECO_STAMPS)/eco.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_STAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+.PHONY: eco-saturation eco-saturation-final
+eco-saturation: $(ECO_RESULTS_DIR)/5_route.odb
+eco-saturation-final: $(ECO_RESULTS_DIR)/6_final.gds
+
+$(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v $(ECO_STAMPS)/eco.md5
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS_DIR)/6_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS_DIR)/6_start.sdc
+	FLAT_DB=$(RESULTS)/1_synth.odb FLAT_NETLIST=$(ECO_SYNTH)/release_1_1_flat.v \
+	  openroad -no_splash -no_init -threads 1 -exit flow/scripts/saturation_flat.tcl > $(ECO_SYNTH)/flat_release_1_1.log
+	FLAT_DB=$(ECO_SYNTH)/1_synth.odb FLAT_NETLIST=$(ECO_SYNTH)/saturation_flat.v \
+	  openroad -no_splash -no_init -threads 1 -exit flow/scripts/saturation_flat.tcl > $(ECO_SYNTH)/flat_saturation.log
+	python3 flow/scripts/saturation_cones.py $(ECO_SYNTH)/release_1_1_flat.v $(ECO_SYNTH)/saturation_flat.v \
+	  $(ECO_RESULTS_DIR)/saturation_changes.tcl $(ECO_RESULTS_DIR)/saturation_count.txt
+	$(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/saturation_eco.tcl RUN_LOG_NAME_STEM=5_4_saturation
+
+$(ECO_RESULTS_DIR)/6_final.gds: $(ECO_RESULTS_DIR)/5_route.odb $(STAMPS)/final.md5
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(ECO_ORFS) do-gds
+
+# The ECO's edits alone, without routing, for a look at placement and hookups
+.PHONY: eco-saturation-edit
+eco-saturation-edit:
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/saturation_eco.tcl RUN_LOG_NAME_STEM=5_4_saturation_edit ECO_EDIT_ONLY=1

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan added the cases C1 to C5. Each row gives the failing case, its severity, the fix that the design now carries, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second reading of the plan added the cases C1 to C5. The review of the saturation status that release 1.2 adds as an ECO gave E1 to E5. Each row gives the failing case, its severity, the fix that the design now carries, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - serious
      - The misplaced marker restarts the unfinished step with the same frame, old state and counts. Its partial results and earlier words are discarded.
      - ``framing``
+   * - E1
+     - A lane keeps a row mask only for the nh write-back and loads it at nh passes. In group 0 of a step, a starting row's clip is then masked by the previous step's mask, and a row that has just ended is counted.
+     - serious
+     - Each lane holds the row mask of every pass with its other pass settings.
+     - ``saturation``, case ``clipedges``: row 6 ends, and in a later step starts again, in back-to-back steps at H = X = 16, each time with a clip only in neuron 0's r sum. The ending row's bias alone clips and must leave ``SATURATED`` clear, and the starting row must set it
+   * - E2
+     - A flag clocked by a lane's gated clock stops with the lane at a core reset. It keeps its power-up value or a 1 taken at the reset edge, and since a set wins over a write of 1, software cannot clear it.
+     - serious
+     - Each lane's flag is qualified by the lane's reset-cleared stage valid on the free-running clock.
+     - ``saturation``: a core reset 90 words into a step whose every sum clips, with a read of ``IRQ_STATUS`` waiting through the reset (taken 6 cycles after ``rst_n`` rises, reads 0), four more reads, and a clean step that must leave ``SATURATED`` clear
+   * - E3
+     - A goal on rerouted nets taken from the synthesized cone alone leaves out the clock, scan-enable and chain nets that each new flip-flop cuts or joins, the hold and repair buffers, and the neighbours' wires that the router moves, so it fails on the first run.
+     - serious
+     - The goals are set from a written count of all of these with a stated allowance, or the other wires are held.
+     - The ECO's own sign-off run with its goals
+   * - E4
+     - The passes of a step attempt that the framing discards are still requantized, so their sums could set the bit while the model computes only the restarted step.
+     - minor
+     - Flags are collected per step, cleared when an attempt is discarded, and committed at the step's end.
+     - ``saturation``, case ``clipedges``: two steps begin on an image whose every sum clips, and a marker misplaced after 168 of 224 words restarts them on the real image. ``SATURATED`` stays clear after the first and is set after the second, whose restarted step clips. ``framing`` (markers misplaced at random, ``gatechange`` clips)
+   * - E5
+     - With short passes the next step's first pass can finish before the current step ends, so a flag taken at one step's end can carry the next step's clip.
+     - minor
+     - The flag carries its step and is committed at that step's end.
+     - ``saturation``, case ``clipping``: back-to-back steps at H = X = 8 with a clip only in the first pass of the second. ``irq``, with ``SATURATED`` alone enabled, must rise after the first step's last state word. Every run compares ``SATURATED`` with the OR of the model's flags since the last clear at its register checks

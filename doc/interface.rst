@@ -265,12 +265,12 @@ The registers are 32 bits wide, at 12-bit byte addresses on the AXI4-Lite port. 
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [7:0] ``END``: the utterance of row *s* has ended, [8] ``FRAMING``: a step marker was out of place or missing, [9] ``QUEUE_EMPTY``: a row started with no queued length
+     - [7:0] ``END``: the utterance of row *s* has ended, [8] ``FRAMING``: a step marker was out of place or missing, [9] ``QUEUE_EMPTY``: a row started with no queued length, [10] ``SATURATED``: a step clipped a requantized sum of an active row (release 1.2)
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [9:0] enables of the ``IRQ_STATUS`` bits
+     - [10:0] enables of the ``IRQ_STATUS`` bits
    * - 0x028
      - ``STATUS``
      - RO
@@ -304,6 +304,17 @@ Size changes
 
 A write to ``SIZE`` that changes H or X sets the size-change-pending bit in ``STATUS``. While it is set, ``frame_in_ready`` stays low at every frame start, so no frame is loaded with the old sizes. The new sizes are applied, and the bit cleared, at the first step marker that arrives while the engine is empty: no active step in flight, no frame held, state-out idle and the gate unit idle. Idle steps and words in the weight buffer do not count, because they can only belong to idle steps, and the marker that applies the new sizes drops them. This also lets an engine that was reset while the stream runs take new sizes at its first marker, where it would otherwise find every marker misplaced under the reset sizes. A write of the sizes already in use changes nothing. The state memories are not resized, so the first frame after a size change must start every active row. H must be a multiple of 8 from 8 to 512 and X a multiple of 8 from 8 to 256; other values are taken as written and give undefined results.
 
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+``SATURATED`` exists from release 1.2. It tells you that a step clipped at least one requantized sum, so that you can revisit the scale and shift of the gates. The engine sets it at the end of an active step in which the requantizer clipped a value ``q`` of a row that is active in that step. A value is clipped when ``rhe((acc + bias) * scale, shift)`` lies outside -32768 to 32767 before ``sat16``. Every gate counts (r, z, nx and nh, and both halves of a merged rz pass), and so does every lane.
+
+The bit is set in the cycle in which the step's ``END`` bits are set, also when the step sets no ``END`` bit. With short passes (H = X = 8) the next step's first pass can finish before the current step ends, and a clip in that pass is reported with the next step. ``IRQ_ENABLE`` bit 10 enables the bit into ``irq`` as for the other bits, and you clear it by writing 1.
+
+Two kinds of clip never set the bit. The accumulators of rows that are not active in a step still hold the bias, and clipping there is ignored. The passes of a step attempt that a misplaced marker discards are ignored as well, so only the restarted step can set the bit. Idle steps set nothing.
+
+A core reset clears the bit together with every clip still on its way from the lanes, also one from a pass that the reset cuts off. ``IRQ_STATUS`` therefore reads 0 in the first cycle after any core reset.
+
 Collisions
 ----------
 
@@ -317,7 +328,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - AXI write and AXI read valid in the same cycle
      - The slave serves one access at a time. A write whose address and data are both held goes first, so a read of the same register returns the written value.
    * - A write to ``IRQ_STATUS`` and a hardware event setting the same bit in one cycle
-     - The bit is set.
+     - The bit is set. This holds for ``END``, ``FRAMING``, ``QUEUE_EMPTY`` and ``SATURATED`` alike.
    * - A write to a ``GATE_*`` register and a step start in the same cycle
      - The step uses the old value; the new value applies from the next step start.
    * - A write to ``QUEUE``\ *s* and a step end that starts row *s* in the same cycle
@@ -329,7 +340,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Frame-in while state-out is held by ``state_out_ready`` low
      - Independent. Frames keep loading into the free frame buffer; a step waits only as given by the interlocks.
    * - A misplaced step marker during a step
-     - The step restarts at that marker with the same frame and the same old state, as given in the specification under Framing.
+     - The step restarts at that marker with the same frame and the same old state, as given in the specification under Framing. Clips in the passes before the marker do not set ``SATURATED``.
    * - A core reset while an AXI access is accepted and not yet answered
      - The slave answers the access with SLVERR. A write may or may not have taken effect. An access counts as accepted once any of its channels (AW, W or AR) has been taken, and an address taken in the cycle in which the core reset begins is answered the same way.
    * - A ``SIZE`` write and a frame header in the same or the next cycle

@@ -121,6 +121,8 @@ where ``acc + bias`` is formed in 33 bits and the product in 49 bits, so neither
 
 ``h - n`` is formed in 17 bits. For a row that starts an utterance, h is 0 in both the activation and the blend. The new state of an idle row is 0.
 
+From release 1.2 the engine also reports clipping. A step in which ``rhe((acc + bias) * scale, shift)`` of any gate and any active row lies outside -32768 to 32767, so that ``sat16`` changes it, sets ``SATURATED`` in ``IRQ_STATUS`` at its end. Rows that are idle in the step do not count. The Interface page gives the register behaviour under Saturation status.
+
 Piecewise-linear functions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -161,7 +163,7 @@ The engine counts the words of each step by the sizes in use (``SIZE_ACTIVE``) a
    * - marker before W words (misplaced)
      - ``FRAMING`` set; the unfinished step restarts at this marker
 
-A restarted step uses the same frame, the same old state, the same row counts and the gate settings copied at its first start. Its weight words before the misplaced marker are discarded, together with any partial results, and nothing of it reaches state-out or the counters. Words are counted while the engine is idle too, so an idle engine keeps its framing.
+A restarted step uses the same frame, the same old state, the same row counts and the gate settings copied at its first start. Its weight words before the misplaced marker are discarded, together with any partial results, and nothing of it reaches state-out, the counters or ``SATURATED``. Words are counted while the engine is idle too, so an idle engine keeps its framing.
 
 Frame in
 --------
@@ -189,7 +191,7 @@ Active steps read the state buffer that the previous active step wrote and write
 Utterance counts
 ~~~~~~~~~~~~~~~~
 
-Software queues the length in steps of each row's next utterance in ``QUEUE``\ *s*. When an active step ends (its last state word is written), the engine updates each of its active rows. A row in ``START`` takes the queued length L and clears the queue's valid bit; if the queue was empty it sets ``QUEUE_EMPTY`` and takes L = 0. Its remaining count becomes ``L - 1`` modulo 2\ :sup:`16`. A row not in ``START`` decrements its remaining count modulo 2\ :sup:`16`. A row whose count becomes 0 has ended its utterance and sets ``END``\ *s*, which raises ``irq`` when enabled. The frame DMA then starts the row's next utterance with a ``START`` bit. A length of 0 counts as 65,536 steps.
+Software queues the length in steps of each row's next utterance in ``QUEUE``\ *s*. When an active step ends (its last state word is written), the engine updates each of its active rows. A row in ``START`` takes the queued length L and clears the queue's valid bit; if the queue was empty it sets ``QUEUE_EMPTY`` and takes L = 0. Its remaining count becomes ``L - 1`` modulo 2\ :sup:`16`. A row not in ``START`` decrements its remaining count modulo 2\ :sup:`16`. A row whose count becomes 0 has ended its utterance and sets ``END``\ *s*, which raises ``irq`` when enabled. In the same cycle the step sets ``SATURATED`` if it clipped a requantized sum of one of its active rows (release 1.2), also when it sets no ``END`` bit. The frame DMA then starts the row's next utterance with a ``START`` bit. A length of 0 counts as 65,536 steps.
 
 Clocks, resets and modes
 ------------------------
@@ -219,7 +221,7 @@ Each reset is synchronized to its own clock by a two-stage synchronizer, and eve
      - Effect
    * - ``rst_n``
      - 8 ``clk`` cycles, with both clocks running
-     - Clears the core: registers to their reset values, weight buffer empty and unframed, frames dropped, steps and state-out stopped. The state memories keep stale contents, so the first frame after a core reset must start every active row. The weight chain passes on unchanged. The AXI slave sees the core reset at most three ``clk`` cycles after ``rst_n`` falls. An access that the core has answered by then completes with its normal response, and every other accepted access is answered with SLVERR. No new address is accepted until the core is out of reset.
+     - Clears the core: registers to their reset values, weight buffer empty and unframed, frames dropped, steps and state-out stopped, and clips not yet reported dropped. The state memories keep stale contents, so the first frame after a core reset must start every active row. The weight chain passes on unchanged. The AXI slave sees the core reset at most three ``clk`` cycles after ``rst_n`` falls. An access that the core has answered by then completes with its normal response, and every other accepted access is answered with SLVERR. No new address is accepted until the core is out of reset.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles, with both clocks running
      - Clears the AXI slave and ``irq``. Responses not yet taken are lost. The core keeps running, and an access that the core has already begun completes there.
@@ -411,7 +413,7 @@ A step at H = X = 128 and C = 4 is 32 groups of 768 cycles, 24,576 cycles of mul
 Verification
 ------------
 
-The reference model computes every state-out word from the weights, biases, frames and registers, bit for bit. The testbench drives the ports only, and checks every state-out word against the model's. It reports ``FIGURE step_cycles N``, the time between two ``state_out_last`` words in steady state of the sustained workload at H = X = 128, with the DMA always ready.
+The reference model computes every state-out word from the weights, biases, frames and registers, bit for bit, and from release 1.2 it reports for each step whether the step clipped a requantized sum of an active row. The testbench drives the ports only, and checks every state-out word against the model's and ``SATURATED`` against the model's flags. It reports ``FIGURE step_cycles N``, the time between two ``state_out_last`` words in steady state of the sustained workload at H = X = 128, with the DMA always ready.
 
 RTL freeze
 ----------
