@@ -247,36 +247,61 @@ check-pins:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_pins \
 	  CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=detailed
 
+# RTL_SIM_DESIGN and RTL_SIM_OUT run them on another RTL, in a folder of its own.
 check-chain:
-	bash scripts/rtl_sim.sh chain $(SIM_ARGS)
+	RTL_SIM_DESIGN=$(RTL_SIM_DESIGN) RTL_SIM_OUT=$(RTL_SIM_OUT) bash scripts/rtl_sim.sh chain $(SIM_ARGS)
 
 check-xprop:
-	bash scripts/rtl_sim.sh xprop $(SIM_ARGS)
+	RTL_SIM_DESIGN=$(RTL_SIM_DESIGN) RTL_SIM_OUT=$(RTL_SIM_OUT) bash scripts/rtl_sim.sh xprop $(SIM_ARGS)
 
 # Scan shift simulation of the final netlist
 # SCAN_NETLIST names another netlist and SCAN_DB a database to write one from. SCAN_ARGS
 # passes options such as --length 5=1000, which expects the wrong length to see the check fail.
 SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+RTL_SIM_DESIGN ?= design.json
+RTL_SIM_OUT    ?= build/checks/rtl_sim
+SCAN_OUT       ?= build/scan
 
 .PHONY: check-scan
 check-scan:
-	bash scripts/scan_shift.sh $(if $(SCAN_DB),--database $(SCAN_DB),--netlist $(SCAN_NETLIST)) $(SCAN_ARGS)
+	SCAN_OUT=$(SCAN_OUT) bash scripts/scan_shift.sh $(if $(SCAN_DB),--database $(SCAN_DB),--netlist $(SCAN_NETLIST)) $(SCAN_ARGS)
 
 checks-after-place: check-vt check-utilization check-pins check-chain check-xprop
 
 # Sign-off
-# Every stage whose inputs changed is rebuilt down to the GDS. The sign-off command and
-# each of the block's own checks then run, each even when an earlier one failed, and the
-# target fails if any did.
+# Every stage whose inputs changed is rebuilt down to the GDS, release 1.1 first and then
+# release 1.2's ECO on it. The sign-off command and each of the block's own checks then
+# run on release 1.2, each even when an earlier one failed, and the target fails if any
+# did. make signoff-1.1 signs off release 1.1 the same way.
 BLOCK_CHECKS := check-xprop check-chain check-scan check-utilization check-vt check-clock check-pins
 
-.PHONY: signoff signoff-command block-checks
+.PHONY: signoff signoff-1.1 signoff-command block-checks signoff-eco eco-views eco-block-checks
 
 # The hand-off views are built first, VIEWS_JOBS sessions side by side; a view that fails
 # there is tried again by signoff-command, which then fails with it.
-signoff: final
+signoff-1.1: final
 	-$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-command block-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb
+
+# Release 1.2's checks read the ECO database, the patched RTL and views of their own.
+ECO_CHECK_VARS = FLOW_VARIANT=$(ECO_REPAIR) CHECK_DB=$(ECO_REPAIR_DIR)/6_final.odb \
+	SCAN_NETLIST=$(ECO_REPAIR_DIR)/6_final.v SCAN_OUT=build/eco/scan \
+	RTL_SIM_DESIGN=eco/design.json RTL_SIM_OUT=build/eco/checks/rtl_sim \
+	VIEWS_DB=$(ECO_REPAIR_DIR)/6_final.odb VIEWS_GDS=$(ECO_REPAIR_DIR)/6_final.gds \
+	VIEWS_DIR=build/eco/views VIEWS_VARIANT=$(ECO_NAME)_views
+
+signoff: eco-saturation-final
+	-$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-eco eco-block-checks
+
+eco-views:
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views $(ECO_CHECK_VARS)
+
+signoff-eco: eco-views eco-cases
+	signoff run signoff/dewberry_gru_saturation.toml $(SIGNOFF_ARGS)
+
+eco-block-checks:
+	$(MAKE) --no-print-directory block-checks $(ECO_CHECK_VARS)
 
 signoff-command:
 	signoff run signoff/dewberry_gru.toml $(SIGNOFF_ARGS)
@@ -367,9 +392,9 @@ ECO_ORFS       = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $
 ECO_STAMPS    := $(WORK_HOME)/stamps/$(ECO_NAME)
 ECO_RESULTS_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_NAME)
 
-$(ECO_STAMPS)/synth.md5: eco-sources
+$(ECO_STAMPS)/synth.md5: eco-cases
 	@mkdir -p $(@D)
-	@md5sum eco/design.json $(ECO_SRC_FILES) $(SYNTH_SETTINGS) > $@.new
+	@md5sum $(ECO_SRC_FILES) $(SYNTH_SETTINGS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synth: inputs changed"; fi
 
 .PHONY: eco-synth
@@ -395,7 +420,7 @@ $(ECO_STAMPS)/eco.md5: FORCE
 
 .PHONY: eco-saturation eco-saturation-final
 eco-saturation: $(ECO_RESULTS_DIR)/5_route.odb
-eco-saturation-final: $(ECO_RESULTS_DIR)/6_final.gds
+eco-saturation-final: $(ECO_REPAIR_DIR)/6_final.gds
 
 $(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v $(ECO_STAMPS)/eco.md5
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS_DIR)/6_start.odb
@@ -405,13 +430,35 @@ $(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/1_2_yosy
 	FLAT_DB=$(ECO_SYNTH)/1_synth.odb FLAT_NETLIST=$(ECO_SYNTH)/saturation_flat.v \
 	  openroad -no_splash -no_init -threads 1 -exit flow/scripts/saturation_flat.tcl > $(ECO_SYNTH)/flat_saturation.log
 	python3 flow/scripts/saturation_cones.py $(ECO_SYNTH)/release_1_1_flat.v $(ECO_SYNTH)/saturation_flat.v \
-	  $(ECO_RESULTS_DIR)/saturation_changes.tcl $(ECO_RESULTS_DIR)/saturation_count.txt
-	$(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/saturation_eco.tcl RUN_LOG_NAME_STEM=5_4_saturation
+	  $(ECO_RESULTS)/6_final.v $(ECO_RESULTS_DIR)/saturation_changes.tcl $(ECO_RESULTS_DIR)/saturation_count.txt
+	rm -f $(ECO_RESULTS_DIR)/5_route.odb $(ECO_RESULTS_DIR)/saturation_access_nets.txt $(ECO_RESULTS_DIR)/saturation_retry
+	attempt=1; until $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/saturation_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_saturation_$$attempt; do test -f $(ECO_RESULTS_DIR)/saturation_retry || exit 1; \
+	  attempt=$$((attempt + 1)); done
 
-$(ECO_RESULTS_DIR)/6_final.gds: $(ECO_RESULTS_DIR)/5_route.odb $(STAMPS)/final.md5
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_report
-	$(ECO_ORFS) do-gds
+# Timing repair of the ECO database
+# Release 1.1's ECO stage runs again, in a variant of its own, on the routed ECO database:
+# threshold-voltage swaps for setup, slew buffers, delay cells for hold and V1 conflicts,
+# to the margins of flow/settings/eco.mk, each routed incrementally.
+ECO_REPAIR     := $(ECO_NAME)_repair
+ECO_REPAIR_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_REPAIR)
+
+$(ECO_REPAIR_DIR)/5_route.odb: $(ECO_RESULTS_DIR)/5_route.odb $(STAMPS)/eco.md5
+	mkdir -p $(ECO_REPAIR_DIR)
+	cp $(ECO_RESULTS_DIR)/5_route.odb $(ECO_REPAIR_DIR)/5_route_in.odb
+	cp $(RESULTS)/2_floorplan.odb $(ECO_REPAIR_DIR)/2_floorplan.odb
+	cp $(ECO_RESULTS_DIR)/5_route.sdc $(ECO_REPAIR_DIR)/5_route_in.sdc
+	cp $(WORK_HOME)/reports/asap7/dewberry_gru/$(ECO_NAME)/5_4_saturation_route_drc.rpt $(ECO_REPAIR_DIR)/5_route_in_drc.rpt
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(ECO_REPAIR_DIR)/5_route.odb $(ECO_REPAIR_DIR)/5_5_eco_access_nets.txt $(ECO_REPAIR_DIR)/5_5_eco_retry $(ECO_REPAIR_DIR)/5_5_eco_swaps_only
+	attempt=1; until $(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_apply_$$attempt; do test -f $(ECO_REPAIR_DIR)/5_5_eco_retry || break; attempt=$$((attempt + 1)); done
+	test -f $(ECO_REPAIR_DIR)/5_route.odb
+
+$(ECO_REPAIR_DIR)/6_final.gds: $(ECO_REPAIR_DIR)/5_route.odb $(STAMPS)/final.md5
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) do-gds
 
 # The ECO's edits alone, without routing, for a look at placement and hookups
 .PHONY: eco-saturation-edit

@@ -423,3 +423,4 @@ The RTL was frozen as of commit 10106d8, the last change to ``rtl/`` of release 
 Changes after the freeze:
 
 - Release 1.1, clock gating for power (the power report of release 1.0.1, runs/power.rst). Each SRAM wrapper clocks its macro through a clock gate enabled by the chip enable, because the macro's clock pin costs 1.345 pJ on each edge and the eight macros took 24.2 mW on the workload, 18.1 mW of it in cycles with no access; and it clocks its read-data register through a gate enabled by the read's return. The frame loader's transpose array and memory write word, state-out's three returned words and its output word, the state store's write word, the register file's configuration, queues and step count, and the sequencer's step settings, row sets and utterance counts each get a clock gate enabled by their write condition (with the core reset where they reset), because these registers changed in under 1% of the workload's cycles yet took every clock edge. The RTL freeze moves to e11eb72, the commit that makes these changes; the function at the ports is unchanged, and the bench and unit benches pass.
+- Release 1.2, ``SATURATED`` as a functional ECO (the saturation status above and review findings E1 to E5). ``rtl/`` stays at e11eb72, and the change is ``eco/saturation/rtl.patch``. Each gate lane holds the row mask, a step parity and a first-pass bit with its pass settings, carries the row's mask bit, parity and first-pass bit down to the requantizer's last stage, and there ORs clipping of an active row into one of two flags by step parity. The first row of a step attempt restarts its step's flag, so rows of a discarded attempt ahead of it are dropped. The requantizer reports clipping exactly, including -32768.5 rounding to -32768. The gate unit commits the flag of the oldest step in flight in the cycle of the step's ``END`` bits, and the register file adds bit 10 to ``IRQ_STATUS`` and ``IRQ_ENABLE``. The patch adds 108 flip-flops. The flags reset with the core on the free-running clock.

@@ -11,7 +11,10 @@ case "$test" in
   xprop) bench=control_x_tb ;;
   *) echo "rtl_sim: name a check, chain or xprop"; exit 2 ;;
 esac
-out=build/checks/rtl_sim
+# RTL_SIM_DESIGN names another design file, such as that of a patched RTL, and
+# RTL_SIM_OUT its own folder.
+design=${RTL_SIM_DESIGN:-design.json}
+out=${RTL_SIM_OUT:-build/checks/rtl_sim}
 mkdir -p "$out"
 libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
@@ -19,8 +22,8 @@ models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 # Write the RTL out as plain Verilog
 # Icarus cannot read the RTL's array parameters, so Yosys elaborates it with the slang
 # front end, as synthesis does, and writes it out before any mapping.
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
-if [ ! -f "$out/dewberry_gru.v" ] || [ -n "$(find $files design.json -newer "$out/dewberry_gru.v" | head -1)" ]; then
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+if [ ! -f "$out/dewberry_gru.v" ] || [ -n "$(find $files "$design" -newer "$out/dewberry_gru.v" | head -1)" ]; then
   echo "rtl_sim: elaborating the RTL with Yosys"
   cat > "$out/elaborate.ys" <<SCRIPT
 read_liberty -lib $libs/fakeram_256x64.lib $libs/fakeram_256x128.lib $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib

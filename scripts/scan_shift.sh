@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/scan
+out=${SCAN_OUT:-build/scan}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 netlist=
 database=

@@ -4,7 +4,7 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [vars]
-variant = "saturation"
+variant = "saturation_repair"
 
 [files]
 synth = "build/eco/synth/1_2_yosys.v"

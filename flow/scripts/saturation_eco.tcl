@@ -455,6 +455,27 @@ if {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY) eq "1"} {
   exit
 }
 
+# Add the nets that earlier attempts found without pin access
+set access_file $::env(RESULTS_DIR)/saturation_access_nets.txt
+set attempt 1
+file delete $::env(RESULTS_DIR)/saturation_retry
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach line [split [read $file] \n] {
+    if {[string match "attempt *" $line]} {
+      incr attempt
+    } elseif {$line ne {}} {
+      set net [$block findNet $line]
+      if {$net eq "NULL"} {
+        utl::error FLW 321 "eco: no net $line from an earlier attempt"
+      }
+      dict set ::touched_nets $line $net
+    }
+  }
+  close $file
+  puts "eco: attempt $attempt"
+}
+
 # Route the touched nets again
 # Every net that gained or lost a pin loses its wires and is routed on new guides; the
 # router's later passes also move the wires of neighbours where they conflict.
@@ -475,7 +496,44 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_saturation_route_drc.rpt
-detailed_route {*}$route_args
+
+# Stop for another attempt after DRT-1231
+# A new cell can take the access points of a neighbour's pin, and the router then stops on
+# that pin. Its net is listed, and the next attempt removes its wires too.
+if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || [llength $pins] == 0} {
+    utl::error FLW 322 "eco: detailed route stopped with $message"
+  }
+  set new_nets {}
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    set net NULL
+    if {$inst ne "NULL" && [$inst findITerm [string range $pin $slash+1 end]] ne "NULL"} {
+      set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+    } elseif {[$block findBTerm [string range $pin $slash+1 end]] ne "NULL"} {
+      set net [[$block findBTerm [string range $pin $slash+1 end]] getNet]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 323 "eco: no net at $pin after DRT-1231"
+    }
+    if {![dict exists $::touched_nets [$net getName]] && [$net getName] ni $new_nets} {
+      lappend new_nets [$net getName]
+    }
+  }
+  if {[llength $new_nets] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    utl::error FLW 324 "eco: DRT-1231 in attempt $attempt"
+  }
+  set file [open $access_file a]
+  puts $file "attempt $attempt"
+  foreach name $new_nets {
+    puts $file $name
+  }
+  close $file
+  close [open $::env(RESULTS_DIR)/saturation_retry w]
+  utl::error FLW 325 "eco: DRT-1231 on [join $new_nets], listed for attempt [expr {$attempt + 1}]"
+}
 
 # Repair antennas as the flow does
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
