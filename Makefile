@@ -391,6 +391,8 @@ ECO_ORFS       = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $
 	VERILOG_INCLUDE_DIRS=""
 ECO_STAMPS    := $(WORK_HOME)/stamps/$(ECO_NAME)
 ECO_RESULTS_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_NAME)
+ECO_REPAIR     := $(ECO_NAME)_repair
+ECO_REPAIR_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_REPAIR)
 
 $(ECO_STAMPS)/synth.md5: eco-cases
 	@mkdir -p $(@D)
@@ -440,8 +442,6 @@ $(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/1_2_yosy
 # Release 1.1's ECO stage runs again, in a variant of its own, on the routed ECO database:
 # threshold-voltage swaps for setup, slew buffers, delay cells for hold and V1 conflicts,
 # to the margins of flow/settings/eco.mk, each routed incrementally.
-ECO_REPAIR     := $(ECO_NAME)_repair
-ECO_REPAIR_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_REPAIR)
 
 $(ECO_REPAIR_DIR)/5_route.odb: $(ECO_RESULTS_DIR)/5_route.odb $(STAMPS)/eco.md5
 	mkdir -p $(ECO_REPAIR_DIR)

@@ -5,6 +5,11 @@ Integration
 
 Unless a figure names another run, it comes from the views that ``make views`` wrote from the final database of run ``gated``, release 1.1 (RTL of e11eb72, scripts of 12fae1b, views committed in a9489d9), with extracted parasitics. The LEF and the pin order are the same files as release 1.0.1's, so the engine's outline, pins and straps are unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``SATURATED``, bit 10 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (Interface, Saturation status), as an ECO on release 1.1's final database. For the chip nothing else changes at the ports: ``irq`` can now also rise at the end of a step that clipped a requantized sum, when bit 10 is enabled, and software that writes all ones to ``IRQ_STATUS`` to clear it also clears bit 10. The ECO moved no cell of release 1.1 and kept its ports, pins, outline and clock tree, so the LEF and the pin order of release 1.2 are release 1.1's files byte for byte. The Liberty models and the constraints are rebuilt from the ECO database and committed under views/saturation/. ``make eco-views`` writes the full set (GDS, LEF, Liberty, netlist, SPEF, SDC and pin order) to build/eco/views. The figures below for release 1.1 hold for release 1.2 unless this section gives others.
+
 Placing a row
 -------------
 

@@ -53,3 +53,31 @@ The goals, with their allowances:
    * - ``nets_rerouted``
      - 2,300
      - 554 + 108 nets that the edits touch, 160 nets that hold buffers cut, and 1,478 (1.8 per touched net) for neighbours whose wires the router moves in its repair passes. No wire is held
+
+Run ``sat1``
+------------
+
+Run ``sat1`` is the first routed ECO, from commit 401dc50 on run ``gated``'s final database, at twelve threads for routing. The edits, placement and hookups took two minutes, and the whole stage 50 minutes, 37 of them in detailed routing. The stage log gives::
+
+    eco: 739 cells added, 108 of them flip-flops
+    eco: 37 gates removed
+    eco: new cells placed at most 4.70 um from the middle of their nets
+    eco: 1331 nets touched
+    [INFO DRT-0199]   Number of violations = 4013.
+    [INFO DRT-0199]   Number of violations = 828.
+    [INFO DRT-0199]   Number of violations = 757.
+    [INFO DRT-0199]   Number of violations = 92.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The 1,331 touched nets are the 739 new nets, 554 signal nets of release 1.1 and 38 clock leaf nets. Each new flip-flop took the leaf net of the nearest release 1.1 register on the same clock gate (clone) or root, between 2 and 27 um away, and joined the scan chain ahead of its nearest register of the same root. The router started from 4,013 violations, against 46 in release 1.1's own timing ECO, because every touched net was routed from scratch among the old wires, and its five passes cleared them.
+
+The repair stage (release 1.1's timing ECO, run again on this database) then found setup at -186.0 ps and hold at -28.8 ps::
+
+    eco: 57 pins on 1 nets over the slew target of 300 ps
+    eco: u_gate_unit/_00084_, 645.4 ps, 56 loads in 4 clusters, setup at the loads -124.9 ps before
+    eco: 4 slew buffers inserted
+    eco: hold round 2, setup 21.8 ps, hold 5.0 ps, 84 cells inserted
+
+``u_gate_unit/_00084_`` is the QN of the descriptor queue's read pointer. In release 1.1 the placer had put buffers behind it, and the ECO connected the copied head multiplexers of the four lanes (pass mask, first-pass bit) to the register's own net rather than behind those buffers, so one SDFHx1 drove 56 loads. The stage's threshold-voltage swaps run before its slew repair, so 202 cells of the failing paths went to SLVT before the four slew buffers mended the cause. The 84 delay cells sit on the scan-in and data pins of new flip-flops, whose links to their neighbours are short.

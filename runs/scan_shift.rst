@@ -174,3 +174,12 @@ length and inversion: chains 0, 2, 5, 8 and 11 (1,143 flip-flops) and 14 and 15 
     scan_shift: 39315 bits compared, 0 errors
     check_scan: 16 chains, 16109 flip-flops, 39315 bits compared, 623 s
     check_scan: PASS
+
+Release 1.2, run ``sat1``
+-------------------------
+
+``make check-scan`` on the final netlist of the saturation ECO (runs/eco_saturation.rst): 16 chains, 16,217 flip-flops, every flip-flop on a chain, the 108 new ones included, 40,839 bits compared and none wrong, 353 s beside the views. Each new flip-flop joined the chain of its nearest register on the same clock root, so twelve clk chains grew, to between 1,145 and 1,178 flip-flops, and their inversion changed where an odd number joined: chains 0, 1, 6, 8, 9, 12 and 13 and the two ``axi_clk`` chains 14 and 15 (49 each, unchanged) invert, and chains 2, 3, 4, 5, 7, 10 and 11 do not::
+
+    scan_chains: 16217 scan flip-flops, 16217 of them on the chains
+    check_scan: 16 chains, 16217 flip-flops, 40839 bits compared, 353 s
+    check_scan: PASS
