@@ -284,7 +284,7 @@ signoff-1.1: final
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-command block-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb
 
 # Release 1.2's checks read the ECO database, the patched RTL and views of their own.
-ECO_CHECK_VARS = FLOW_VARIANT=$(ECO_REPAIR) CHECK_DB=$(ECO_REPAIR_DIR)/6_final.odb \
+ECO_CHECK_VARS = CHECK_DB=$(ECO_REPAIR_DIR)/6_final.odb \
 	SCAN_NETLIST=$(ECO_REPAIR_DIR)/6_final.v SCAN_OUT=build/eco/scan \
 	RTL_SIM_DESIGN=eco/design.json RTL_SIM_OUT=build/eco/checks/rtl_sim \
 	VIEWS_DB=$(ECO_REPAIR_DIR)/6_final.odb VIEWS_GDS=$(ECO_REPAIR_DIR)/6_final.gds \
@@ -358,22 +358,29 @@ include mk/handoff.mk
 # Release 1.2 sources
 # Release 1.1's RTL, model, generator and testbench stay as they are. The saturation
 # status is a set of patches in eco/saturation, applied in name order to a copy.
+# The copy is made again only when a patch or a source file is newer than it, so that a
+# run that reads it is never left without its files.
 ECO_SRC     := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/saturation/*.patch))
+ECO_COPIED  := $(shell find rtl tb model tests -type f 2>/dev/null)
 
-.PHONY: eco-sources
-eco-sources:
+.PHONY: eco-sources eco-cases
+eco-sources: $(ECO_SRC)/.applied
+eco-cases: $(ECO_SRC)/.generated
+
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_COPIED)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do echo "eco-sources: applying $$patch"; \
 	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
 
 # Case files of the patched generator, which must write release 1.1's own cases unchanged
-.PHONY: eco-cases
-eco-cases: eco-sources
+$(ECO_SRC)/.generated: $(ECO_SRC)/.applied
 	cd $(ECO_SRC) && python3 tests/gen_cases.py
 	@for file in tests/cases/*.hex; do cmp -s $$file $(ECO_SRC)/$$file || { echo "eco-cases: $$file changed"; exit 1; }; done
+	touch $@
 
 # Release 1.2 synthesis
 # The patched RTL goes through release 1.1's synthesis script unchanged, in a variant of
@@ -394,7 +401,7 @@ ECO_RESULTS_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_NAME)
 ECO_REPAIR     := $(ECO_NAME)_repair
 ECO_REPAIR_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_REPAIR)
 
-$(ECO_STAMPS)/synth.md5: eco-cases
+$(ECO_STAMPS)/synth.md5: $(ECO_SRC)/.applied FORCE
 	@mkdir -p $(@D)
 	@md5sum $(ECO_SRC_FILES) $(SYNTH_SETTINGS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synth: inputs changed"; fi

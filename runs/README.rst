@@ -406,6 +406,16 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers; no deck marker outside the stock rules
      - 16,071
      - signoff.rst
+   * - sat1
+     - ec94bfa (ECO stages on run ``gated``'s final database)
+     - release 1.2 ECO: final database, views, SIGNOFF FAIL (28 checks passed; clock-pin slew 82.4 ps, frozen exceptions fixed after); block and hand-off checks passed; 63.19 mW
+     - +21.8 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 router markers after 4,013 at the ECO route's first pass; no deck marker outside the stock rules
+     - 16,168
+     - eco_saturation.rst
 
 The drc check's further runs on release 1.0.1's and release 1.1's GDS, each with its own
 seed, and the windows that they judged are recorded in deck_coverage.rst.

@@ -211,6 +211,10 @@ folder beside it, ran beside five and then three drc runs of three threads each 
 average 11 to 15 on 15 cores). It passed in 31 minutes 55 seconds (exit status 0), ending
 ``ci: make ci passed in 31 min 55 s``. The commits after it change only documents.
 
+Release 1.2 adds ``ci-eco`` to ``make ci``: it applies the patches of ``eco/saturation`` to a copy (``make eco-sources``, failing if a patch no longer applies), generates the patched cases and checks that release 1.1's cases come out unchanged (``make eco-cases``, about 12 s), and runs ``signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench``, 16 bench runs on the patched RTL in about 65 s. It runs beside the other two CI targets and adds about 2 minutes of work. The install step now also installs ``patch`` where it is missing.
+
+A rehearsal on a clean clone of ec94bfa (release 1.2's ECO stage and its sign-off configuration), with an empty HOME and a copy of the shared folder beside it, ran beside the views of the ECO database (four sessions of four threads). It passed in 22 minutes 30 seconds (exit status 0), ending ``ci: make ci passed in 22 min 30 s``, with ``lock``, ``design`` and ``bench`` of the saturation configuration passing.
+
 Not checked
 -----------
 

@@ -81,3 +81,100 @@ The repair stage (release 1.1's timing ECO, run again on this database) then fou
     eco: hold round 2, setup 21.8 ps, hold 5.0 ps, 84 cells inserted
 
 ``u_gate_unit/_00084_`` is the QN of the descriptor queue's read pointer. In release 1.1 the placer had put buffers behind it, and the ECO connected the copied head multiplexers of the four lanes (pass mask, first-pass bit) to the register's own net rather than behind those buffers, so one SDFHx1 drove 56 loads. The stage's threshold-voltage swaps run before its slew repair, so 202 cells of the failing paths went to SLVT before the four slew buffers mended the cause. The 84 delay cells sit on the scan-in and data pins of new flip-flops, whose links to their neighbours are short.
+
+The repair stage's route started from 202 router violations and ended with none, and the final stage wrote the database, its netlist and GDS. The ECO and repair stages, final database and GDS took 1 hour 55 minutes.
+
+Sign-off of run ``sat1``
+------------------------
+
+``signoff run signoff/dewberry_gru_saturation.toml --record`` on the final database of run ``sat1``, after ``make eco-views`` had built its views and they were copied to views/saturation, took 36 minutes and gave::
+
+    FAIL  frozen       5 of 7 items passed, 674 s
+            fail clock_tree: 106 changes: u_gate_unit.g_lane[0].u_lane.pass_active[0]$_DFF_P_ (added), ...
+            fail listed: 11 frozen.except names that match no change: u_gate_unit.g_lane?[0-3]?.u_lane.pass_active?[0-7]?$_DFF_P_, ...
+    FAIL  clocks       14 of 16 items passed, 1377 s
+            fail slew/func/TT: 82.439 ps (at most 60), u_gate_unit/g_lane[0].u_lane/pass_first$_DFF_P_/CLK; 20 of 16217 pins over
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL dewberry_gru_saturation (not signed off): 28 passed; failed: frozen, clocks; not applicable: antenna, levels, faults, record
+
+Every other check passed, the bench (16 runs), coverage, mutants, gate-level simulation, ``equiv`` against the patched synthesis and ``rtl`` against the patched RTL among them. The frozen table's exceptions had used ``?`` and character classes for the brackets of the names, which sign-off does not match; with ``*`` patterns in their place, ``signoff run --only frozen`` passes (below). The ECO's figures against its goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Run ``sat1``
+   * - ``cells_added``
+     - at most 900
+     - 827 (108 flip-flops, 615 cone gates, 16 inverters, 4 slew buffers, 84 delay cells)
+   * - ``cells_removed``
+     -
+     - 37
+   * - ``cells_resized``
+     -
+     - 202 (threshold-voltage swaps of the repair stage)
+   * - ``cells_moved``
+     - at most 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 2,300
+     - 1,859
+
+Timing and clock figures before and after, from the sign-off runs of ``gated`` and ``sat1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``gated``)
+     - Release 1.2 ECO (``sat1``)
+   * - Setup, func, SS / TT / FF (ps)
+     - +21.5 / +154.9 / +216.2
+     - +21.8 / +154.3 / +216.3
+   * - Setup, shift, SS / TT / FF (ps)
+     - +354.2 / +383.7 / +399.1
+     - +352.5 / +382.7 / +398.3
+   * - Hold, SS / TT / FF (ps), both modes
+     - +13.7 / +9.2 / +6.1
+     - +13.7 / +9.2 / +5.1
+   * - clk insertion, largest and mean (``check-clock``, ps)
+     - 341.8, 300.1
+     - 341.8, 300.2
+   * - clk skew (``check-clock``; sign-off, extracted) (ps)
+     - 62.7; 57.6
+     - 62.7; 57.6
+   * - Clock-pin slew at TT (ps)
+     - 37.7
+     - 82.4, 20 pins over 60
+   * - Port-register skew (ps)
+     - 34.5
+     - 34.1
+   * - Pair check hold at FF / SS, setup at SS (ps)
+     - +26.0 / +87.5, +413.5
+     - +26.0 / +87.5, +413.6
+   * - Liberty model, worst arc at SS / TT / FF (ps)
+     - 0.254 / 0.225 / 0.146
+     - 0.340 / 0.225 / 0.146
+   * - Power at TT on the workload (mW)
+     - 63.12
+     - 63.19
+   * - Cells at synthesis, placed
+     - 116,057, 115,245
+     - 116,651, 116,035
+
+The block's own checks and the hand-off checks passed on the ECO database: ``check-scan`` (16 chains, 16,217 flip-flops), ``check-clock``, ``check-vt`` (SLVT 1.23%), ``check-utilization`` (53.4% after the ECO), ``check-pins``, ``check-model``, ``check-pair``, and ``check-chain`` and ``check-xprop`` on the patched RTL. The LEF and the pin order that ``make eco-views`` wrote equal release 1.1's byte for byte.
+
+.. image:: eco_saturation.png
+
+The final layout of run ``sat1`` with the 827 cells that release 1.1's final database lacks drawn in black, each at least 2 um wide (``scripts/layout_picture.py --new-since``). Most sit in the gate unit's lanes and in the register file at the bottom. The worst path of each timing report is in worst_paths_saturation.txt.
+
+The clock-pin slew
+~~~~~~~~~~~~~~~~~~
+
+A timing session on the final database with the flow's extracted parasitics at TT lists the same 20 pins as sign-off, from 82.4 ps down to 60.5 ps. Fourteen hang on one leaf net of lane 0's pass clock gate, ``pass_clk_split1``: its four release 1.1 registers (two ``pass_mode`` and two ``pass_bias`` bits, 76.3 to 76.9 ps) and ten of the new pass registers (mask, parity and first-pass bit). The other six are new pass registers of lane 2 on one leaf of its gate. The ECO gave each new flip-flop the leaf net of its nearest release 1.1 register on the same gate, but it placed the new flip-flops at the middle of their data nets, up to 27 um from that register, so ten sinks and their wire went onto one clone of the gate. The next ECO must place each new flip-flop among the sinks of the leaf that it joins, or spread the new flip-flops over the gate's clones by their load. The miss stands in signoff/pending with its figure.
+
+Not run
+~~~~~~~
+
+Run ``sat1`` is not the clean ``make signoff --record`` that the release needs: release 1.1's database was reused from run ``gated`` rather than rebuilt, and the ECO ran as separate make targets. The stage databases' SHA-1 were not compared with a second build.

@@ -1,6 +1,6 @@
 # Layout picture
 #
-# Usage: $PYTHON_EXE scripts/layout_picture.py DEF PNG [WIDTH]
+# Usage: $PYTHON_EXE scripts/layout_picture.py DEF PNG [WIDTH] [--new-since OLD_DEF]
 import os
 import re
 import sys
@@ -8,8 +8,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, png_path = sys.argv[1], sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 640
+arguments = sys.argv[1:]
+old_def = None
+if "--new-since" in arguments:
+    position = arguments.index("--new-since")
+    old_def = arguments[position + 1]
+    del arguments[position:position + 2]
+def_path, png_path = arguments[0], arguments[1]
+width = int(arguments[2]) if len(arguments) > 2 else 640
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
 # Units, by the first level of the hierarchy, and their colours
@@ -45,6 +51,14 @@ components = re.findall(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\
                         text, re.M)
 print(f"picture: {len(components)} placed components in {def_path}")
 
+# Mark the cells that an older database lacks, drawn at least 2 um wide so that they show
+new_colour = "#000000"
+old_names = None
+if old_def is not None:
+    old_names = set(re.findall(r"^\s*-\s+(\S+)\s+\S+", open(old_def).read(), re.M))
+    if not old_names:
+        sys.exit(f"picture: no components in {old_def}")
+
 # Draw one layer per colour
 layout = db.Layout()
 layout.dbu = 1.0 / scale
@@ -59,6 +73,7 @@ def layer_for(colour):
 
 
 outline = layout.layer(100, 0)
+marked = []
 points = [db.Point(die[index], die[index + 1]) for index in range(0, len(die), 2)]
 if len(points) == 2:
     points = [points[0], db.Point(points[1].x, points[0].y), points[1], db.Point(points[0].x, points[1].y)]
@@ -75,6 +90,14 @@ for name, master, x, y, orient in components:
     else:
         colour = next((entry[2] for entry in units if name.startswith(entry[0])), other_colour)
     top.shapes(layer_for(colour)).insert(box)
+    if old_names is not None and name not in old_names:
+        marked.append(box.enlarged(max(0, int(scale) - box.width() // 2), max(0, int(scale) - box.height() // 2)))
+
+# Draw the marked cells last, over the others
+if old_names is not None:
+    for box in marked:
+        top.shapes(layer_for(new_colour)).insert(box)
+    print(f"picture: {len(marked)} cells marked as new since {old_def}")
 
 # Render and save
 view = lay.LayoutView()

@@ -53,17 +53,17 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_gate_unit.commit_parity$_SDFF_PP0_",
   "u_gate_unit.step_commit$_SDFF_PP0_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.pass_active?[0-7]?$_DFF_P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.pass_first$_DFF_P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.pass_parity$_DFF_P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.step_parity$_SDFFE_PP0P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.stage_active?[2-5]?$_DFF_P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.stage_first?[2-5]?$_DFF_P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.stage_parity?[2-5]?$_DFF_P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.saturated?[0-1]?$_SDFFE_PP0P_",
-  "u_gate_unit.g_lane?[0-3]?.u_lane.u_requantizer.near$_DFF_P_",
-  "u_register_file.irq_enable?10?$_SDFFE_PP0P_",
-  "u_register_file.irq_status?10?$_SDFF_PP0_",
+  "u_gate_unit.g_lane*.u_lane.pass_active*",
+  "u_gate_unit.g_lane*.u_lane.pass_first*",
+  "u_gate_unit.g_lane*.u_lane.pass_parity*",
+  "u_gate_unit.g_lane*.u_lane.step_parity*",
+  "u_gate_unit.g_lane*.u_lane.stage_active*",
+  "u_gate_unit.g_lane*.u_lane.stage_first*",
+  "u_gate_unit.g_lane*.u_lane.stage_parity*",
+  "u_gate_unit.g_lane*.u_lane.saturated*",
+  "u_gate_unit.g_lane*.u_lane.u_requantizer.near*",
+  "u_register_file.irq_enable*10*",
+  "u_register_file.irq_status*10*",
   "u_register_file._2875_",
   "u_register_file._2876_",
   "u_register_file._2878_",
