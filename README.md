@@ -17,7 +17,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 | 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
 | 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
 | 1.1 | a9489d9 | `gated` (clean `make signoff --record` of 12fae1b, its views committed at a9489d9 before its sign-off command), `dcsram` (the same databases, built apart); estimates in `gating` and `dcsram` | SIGNOFF PASS, 29 checks, with the block's own and hand-off checks; 63.1 mW | views/ at a9489d9: LEF and pin order as in 1.0.1, Liberty at SS, TT and FF and SDC per mode from run `gated` |
-| 1.2 (not released) | this commit | `sat1` (the ECO stages of ec94bfa on run `gated`'s final database, not a clean `make signoff`) | SIGNOFF FAIL, 28 checks passed: clock-pin slew 82.4 ps (pending) and the frozen exceptions (fixed, `--only frozen` passes); block and hand-off checks passed; 63.2 mW | views/saturation/ from run `sat1`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
+| 1.2 (not released) | a80ae16 | `sat1` (the ECO stages of ec94bfa on run `gated`'s final database, not a clean `make signoff`) | SIGNOFF FAIL, 28 checks passed: clock-pin slew 82.4 ps (pending) and the frozen exceptions (fixed, `--only frozen` passes); block and hand-off checks passed; 63.2 mW | views/saturation/ at a80ae16, from run `sat1`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
 
 ## Targets
 
