@@ -172,7 +172,27 @@ The final layout of run ``sat1`` with the 827 cells that release 1.1's final dat
 The clock-pin slew
 ~~~~~~~~~~~~~~~~~~
 
-A timing session on the final database with the flow's extracted parasitics at TT lists the same 20 pins as sign-off, from 82.4 ps down to 60.5 ps. Fourteen hang on one leaf net of lane 0's pass clock gate, ``pass_clk_split1``: its four release 1.1 registers (two ``pass_mode`` and two ``pass_bias`` bits, 76.3 to 76.9 ps) and ten of the new pass registers (mask, parity and first-pass bit). The other six are new pass registers of lane 2 on one leaf of its gate. The ECO gave each new flip-flop the leaf net of its nearest release 1.1 register on the same gate, but it placed the new flip-flops at the middle of their data nets, up to 27 um from that register, so ten sinks and their wire went onto one clone of the gate. The next ECO must place each new flip-flop among the sinks of the leaf that it joins, or spread the new flip-flops over the gate's clones by their load. The miss stands in signoff/pending with its figure.
+A timing session on the final database with the flow's extracted parasitics at TT lists the same 20 pins as sign-off, from 82.4 ps down to 60.5 ps. Fourteen hang on one leaf net of lane 0's pass clock gate, ``pass_clk_split1``: its four release 1.1 registers (two ``pass_mode`` and two ``pass_bias`` bits, 76.3 to 76.9 ps) and ten of the new pass registers (mask, parity and first-pass bit). The other six are new pass registers of lane 2 on one leaf of its gate. The ECO gave each new flip-flop the leaf net of its nearest release 1.1 register on the same gate, but it placed the new flip-flops at the middle of their data nets, up to 27 um from that register, so ten sinks and their wire went onto one clone of the gate. The miss stands in signoff/pending with its figure.
+
+The stage now chooses the leaf first and places the flip-flop there: each new flip-flop takes the nearest leaf net of its own gate or root that has taken fewer than three new sinks, starts at the place of that leaf's nearest register, and the new gates are placed again at the middle of their nets before legalisation. The edits of the changed stage were run alone (``make eco-saturation-edit``) and timed with placement parasitics at TT, against the edits of run ``sat1`` timed the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edits
+     - Worst clock-pin slew (ps)
+     - Clock pins over 50 ps
+     - Most new sinks on one leaf
+   * - run ``sat1``
+     - 72.5 (``pass_first`` of lane 0)
+     - 41
+     - 10
+   * - leaf chosen first
+     - 36.2 (an SRAM clock gate of release 1.1)
+     - 0
+     - 3
+
+The changed stage has not been routed or signed off yet, so the pending row stays until a run does.
 
 Not run
 ~~~~~~~

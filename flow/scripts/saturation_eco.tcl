@@ -281,48 +281,10 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
-foreach inst [dict values $::new_insts] {
-  if {![dict exists $locations [$inst getName]]} {
-    utl::error FLW 312 "eco: no place found for [$inst getName]"
-  }
-  $inst setLocation {*}[dict get $locations [$inst getName]]
-  $inst setPlacementStatus PLACED
-}
-
-# Legalise the new cells around the locked old ones
 set new_names {}
 foreach inst [dict values $::new_insts] {
   dict set new_names [$inst getName] 1
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-foreach name [dict keys $::new_insts] {
-  set inst [dict get $::new_insts $name]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    utl::error FLW 313 "eco: [$inst getName] is [$inst getPlacementStatus]"
-  }
-}
-if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set moved 0.0
-foreach inst [dict values $::new_insts] {
-  lassign [$inst getLocation] x y
-  lassign [dict get $locations [$inst getName]] want_x want_y
-  set moved [expr {max($moved, (abs($x - $want_x) + abs($y - $want_y)) / double($dbu))}]
-}
-puts [format "eco: new cells placed at most %.2f um from the middle of their nets" $moved]
 
 # Find the clock root of each register: the clock gate or port behind its buffers
 # Clock gates that the tree builder cloned keep their name with a _split suffix.
@@ -365,6 +327,96 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Choose a leaf net for each new flip-flop and place it among that leaf's sinks
+# The nearest leaf of the flip-flop's own clock gate or root takes it, unless that leaf has
+# taken three new sinks already. Placed at the middle of its data nets, a flip-flop could
+# lie 27 um from the leaf, and ten of them on one clone of a gate took its clock pins to
+# 82 ps of slew.
+set leaf_load_limit 3
+set leaf_load {}
+set ::flop_leaf {}
+set ::flop_neighbour {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::new_flops] {
+  set name [$inst getName]
+  set root [dict get $::flop_roots $name]
+  if {![dict exists $roots $root]} {
+    utl::error FLW 314 "eco: no register of release 1.1 on clock root $root for $name"
+  }
+  lassign [dict get $locations $name] x y
+  set best {}
+  foreach register [dict get $roots $root] {
+    set net [[$register findITerm CLK] getNet]
+    if {[dict exists $leaf_load [$net getName]] && [dict get $leaf_load [$net getName]] >= $leaf_load_limit} {
+      continue
+    }
+    lassign [$register getLocation] register_x register_y
+    set d [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best eq {} || $d < [lindex $best 0]} {
+      set best [list $d $register $net]
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 316 "eco: every leaf of $root is full for $name"
+  }
+  lassign $best d register net
+  dict incr leaf_load [$net getName]
+  dict set ::flop_leaf $name $net
+  dict set ::flop_neighbour $name $register
+  dict set locations $name [$register getLocation]
+}
+
+# Place the gates again at the middle of their nets, with the flip-flops at their leaves
+for {set round 0} {$round < 2} {incr round} {
+  foreach inst [dict values $::new_insts] {
+    if {$inst in $::new_flops} {
+      continue
+    }
+    set middle [net_middle $inst $locations]
+    if {$middle ne {}} {
+      dict set locations [$inst getName] $middle
+    }
+  }
+}
+
+foreach inst [dict values $::new_insts] {
+  if {![dict exists $locations [$inst getName]]} {
+    utl::error FLW 312 "eco: no place found for [$inst getName]"
+  }
+  $inst setLocation {*}[dict get $locations [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalise the new cells around the locked old ones
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach name [dict keys $::new_insts] {
+  set inst [dict get $::new_insts $name]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    utl::error FLW 313 "eco: [$inst getName] is [$inst getPlacementStatus]"
+  }
+}
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0.0
+foreach inst [dict values $::new_insts] {
+  lassign [$inst getLocation] x y
+  lassign [dict get $locations [$inst getName]] want_x want_y
+  set moved [expr {max($moved, (abs($x - $want_x) + abs($y - $want_y)) / double($dbu))}]
+}
+puts [format "eco: new cells placed at most %.2f um from the middle of their nets" $moved]
+
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -384,16 +436,11 @@ proc nearest {inst candidates} {
   return $best
 }
 
-# Clock each new flip-flop from the leaf net of its nearest neighbour on the same root,
-# and take its scan enable from there too
-set scan_order {}
+# Clock each new flip-flop from its leaf net, and take its scan enable from its neighbour
+# there
 foreach inst $::new_flops {
-  set root [dict get $::flop_roots [$inst getName]]
-  if {![dict exists $roots $root]} {
-    utl::error FLW 314 "eco: no register of release 1.1 on clock root $root for [$inst getName]"
-  }
-  set neighbour [nearest $inst [dict get $roots $root]]
-  set clock_net [[$neighbour findITerm CLK] getNet]
+  set neighbour [dict get $::flop_neighbour [$inst getName]]
+  set clock_net [dict get $::flop_leaf [$inst getName]]
   [$inst findITerm CLK] connect $clock_net
   touch $clock_net
   set enable_net [[$neighbour findITerm SE] getNet]
