@@ -215,6 +215,8 @@ Release 1.2 adds ``ci-eco`` to ``make ci``: it applies the patches of ``eco/satu
 
 A rehearsal on a clean clone of ec94bfa (release 1.2's ECO stage and its sign-off configuration), with an empty HOME and a copy of the shared folder beside it, ran beside the views of the ECO database (four sessions of four threads). It passed in 22 minutes 30 seconds (exit status 0), ending ``ci: make ci passed in 22 min 30 s``, with ``lock``, ``design`` and ``bench`` of the saturation configuration passing.
 
+A rehearsal on a clean clone of d7e2369 (``make eco-sources`` and ``eco-cases`` as file targets, the run ``sat1`` records), the same way, beside the ECO stage's edits and timing sessions of up to two threads, passed in 26 minutes 32 seconds (exit status 0), ending ``ci: make ci passed in 26 min 32 s``. The commits after it change the ECO stage script, which CI does not run, and documents.
+
 Not checked
 -----------
 
