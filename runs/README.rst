@@ -416,6 +416,16 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers after 4,013 at the ECO route's first pass; no deck marker outside the stock rules
      - 16,168
      - eco_saturation.rst
+   * - sat2
+     - 7b8d521 (ECO stage alone, on run ``gated``'s final database)
+     - release 1.2 ECO route, a probe of the clock leaf choice: worst clock-pin slew 37.7 ps at TT, extracted, none over 60 ps; no repair, views or sign-off
+     -
+     -
+     -
+     - 0
+     - 2 router violations after five passes (4,335 at the first)
+     -
+     - eco_saturation.rst
 
 The drc check's further runs on release 1.0.1's and release 1.1's GDS, each with its own
 seed, and the windows that they judged are recorded in deck_coverage.rst.

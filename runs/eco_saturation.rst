@@ -192,7 +192,11 @@ The stage now chooses the leaf first and places the flip-flop there: each new fl
      - 0
      - 3
 
-The changed stage has not been routed or signed off yet, so the pending row stays until a run does.
+Run ``sat2`` then ran the changed ECO stage (7b8d521) through its route, on the same start database and at the same twelve threads, as a probe. Its router went from 4,335 violations through 862, 786, 64 and 2 to 2 after its five passes, where run ``sat1`` reached 0; the repair stage's route, which took run ``sat1`` from 202 to 0, was not run. A timing session at TT on its routed database, with parasitics extracted by the kit's rules and read back (the same session gives 82.4 ps and the same 20 pins on run ``sat1``'s final database, as sign-off did), reads::
+
+    worst 37.691120 at u_gate_unit/g_store[0].g_row[6].update_entry[10]$_DFF_P_/CLK, 0 pins over 60 ps
+
+The worst clock pin is a release 1.1 register with release 1.1's own figure (37.7 ps). Run ``sat2`` has no repair, final database, views or sign-off, so the pending row stays until a full run signs the changed stage off.
 
 Not run
 ~~~~~~~

@@ -75,7 +75,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 | Item | State |
 |---|---|
-| Release 1.2 clock-pin slew | 82.4 ps against 60 ps on 20 clock pins in run `sat1` (signoff/pending): ten new pass flip-flops of lane 0 and six of lane 2 joined one leaf net each of their pass clock gate, up to 27 um from its sinks. The ECO stage now gives each new flip-flop the nearest leaf with fewer than three new sinks and places it there; at the edit stage, with placement parasitics, that takes the worst clock-pin slew from 72.5 ps to 36.2 ps. It has not been routed or signed off yet |
+| Release 1.2 clock-pin slew | 82.4 ps against 60 ps on 20 clock pins in run `sat1` (signoff/pending): ten new pass flip-flops of lane 0 and six of lane 2 joined one leaf net each of their pass clock gate, up to 27 um from its sinks. The ECO stage now gives each new flip-flop the nearest leaf with fewer than three new sinks and places it there. Probe run `sat2` routed the changed stage: extracted at TT, its worst clock pin reads 37.7 ps, a release 1.1 register, with none over 60 ps; its route ended with 2 router violations, which the repair stage was not run to clear, and it has no sign-off yet (runs/eco_saturation.rst) |
 | Release 1.2 release run | the clean `make signoff --record` of release 1.2 has not run; run `sat1` reused release 1.1's database and ran the ECO targets one by one |
 | Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`, so the collision rule rests on the register file's code and a sweep of writes around the set; the core-reset case (E2) is tested at one reset point |
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run, and `--seed` draws others. On release 1.1's GDS the sign-off run's own draw and 29 seeds judged 385 windows together with no marker outside the stock rules (`make deck-coverage`, runs/deck_coverage.rst); that is every window that 46 probed seeds draw. 165 windows were never judged: 42 in the empty notch, 68 under the SRAMs (black boxes), and 55 near the die's edges, mostly the south-west corner. Together they hold 197 of the 115,245 placed cells (0.17%), besides fill, decap and tap cells and routing, which the deck has not read; more seeds hardly reach them |
