@@ -121,7 +121,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - A goal on rerouted nets taken from the synthesized cone alone leaves out the clock, scan-enable and chain nets that each new flip-flop cuts or joins, the hold and repair buffers, and the neighbours' wires that the router moves, so it fails on the first run.
      - serious
      - The goals are set from a written count of all of these with a stated allowance, or the other wires are held.
-     - The ECO's own sign-off run with its goals
+     - The ECO's own sign-off run with its goals, set before the first routed run: run ``sat2`` meets them with 800 cells added (at most 900), 0 moved (at most 0) and 1,838 nets rerouted (at most 2,300)
    * - E4
      - The passes of a step attempt that the framing discards are still requantized, so their sums could set the bit while the model computes only the restarted step.
      - minor

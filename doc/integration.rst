@@ -8,7 +8,7 @@ Unless a figure names another run, it comes from the views that ``make views`` w
 Release 1.2
 -----------
 
-Release 1.2 adds ``SATURATED``, bit 10 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (Interface, Saturation status), as an ECO on release 1.1's final database. For the chip nothing else changes at the ports: ``irq`` can now also rise at the end of a step that clipped a requantized sum, when bit 10 is enabled, and software that writes all ones to ``IRQ_STATUS`` to clear it also clears bit 10. The ECO moved no cell of release 1.1 and kept its ports, pins, outline and clock tree, so the LEF and the pin order of release 1.2 are release 1.1's files byte for byte. The Liberty models and the constraints are rebuilt from the ECO database and committed under views/saturation/. ``make eco-views`` writes the full set (GDS, LEF, Liberty, netlist, SPEF, SDC and pin order) to build/eco/views. The figures below for release 1.1 hold for release 1.2 unless this section gives others.
+Release 1.2 adds ``SATURATED``, bit 10 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (Interface, Saturation status), as an ECO on release 1.1's final database. For the chip nothing else changes at the ports: ``irq`` can now also rise at the end of a step that clipped a requantized sum, when bit 10 is enabled, and software that writes all ones to ``IRQ_STATUS`` to clear it also clears bit 10. The ECO moved no cell of release 1.1 and kept its ports, pins, outline and clock tree, so the LEF and the pin order of release 1.2 are release 1.1's files byte for byte. The Liberty models and the constraints are rebuilt from the ECO database and committed under views/saturation/. ``make eco-views`` writes the full set (GDS, LEF, Liberty, netlist, SPEF, SDC and pin order) to build/eco/views. The figures below for release 1.1 hold for release 1.2 unless this section gives others. Release 1.2's own, from its sign-off run ``sat2`` (runs/eco_saturation.rst): setup +21.8 ps at SS, hold +5.1 ps at FF where release 1.1 has +6.1 ps, the pair check's hold +26.0 ps at FF as in release 1.1, the Liberty models within 0.26 ps of the block, and 63.2 mW at TT on the workload.
 
 Placing a row
 -------------

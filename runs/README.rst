@@ -417,15 +417,25 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 16,168
      - eco_saturation.rst
    * - sat2
-     - 7b8d521 (ECO stage alone, on run ``gated``'s final database)
-     - release 1.2 ECO route, a probe of the clock leaf choice: worst clock-pin slew 37.7 ps at TT, extracted, none over 60 ps; no repair, views or sign-off
-     -
-     -
-     -
+     - 7b8d521 (ECO stage on run ``gated``'s final database), c257930 (repair, final database, views and sign-off)
+     - release 1.2 ECO: final database, views, SIGNOFF PASS (30 checks) after a first verdict that asked for the clock-slew pending row to go; block and hand-off checks passed; clock-pin slew 37.7 ps; 63.18 mW
+     - +21.8 (sign-off, SS)
      - 0
-     - 2 router violations after five passes (4,335 at the first)
-     -
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 router markers after 4,335 at the ECO route's first pass and 290 at the repair route's; no deck marker outside the stock rules
+     - 16,166
      - eco_saturation.rst
+   * - release12 (first part)
+     - c257930 (clean clone, empty build folder)
+     - release 1.1's stages to global route, ``make groute``, each database with run ``gated``'s SHA-1; the rest of the clean ``make signoff --record`` not yet run
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
 
 The drc check's further runs on release 1.0.1's and release 1.1's GDS, each with its own
 seed, and the windows that they judged are recorded in deck_coverage.rst.

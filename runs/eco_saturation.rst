@@ -1,7 +1,7 @@
 Release 1.2: saturation status ECO
 ==================================
 
-Release 1.2 adds ``SATURATED`` (``IRQ_STATUS`` bit 10) to release 1.1 as a functional ECO on release 1.1's final database (run ``gated``, 6_final.odb SHA-1 5d055fcb27909912a6e8). The RTL, model, generator and testbench changes are the patches in ``eco/saturation``. The stage is ``make eco-saturation`` (flow/scripts/saturation_cones.py and saturation_eco.tcl), and its sign-off configuration is ``signoff/dewberry_gru_saturation.toml``.
+Release 1.2 adds ``SATURATED`` (``IRQ_STATUS`` bit 10) to release 1.1 as a functional ECO on release 1.1's final database (run ``gated``, 6_final.odb SHA-1 5d055fcb27909912a6e8). The RTL, model, generator and testbench changes are the patches in ``eco/saturation``. The stage is ``make eco-saturation`` (flow/scripts/saturation_cones.py and saturation_eco.tcl), and its sign-off configuration is ``signoff/dewberry_gru_saturation.toml``. Run ``sat1`` failed sign-off on the clock-pin slew of its new flip-flops; run ``sat2``, with each new flip-flop placed on a leaf of its own, gave SIGNOFF PASS with the goals met. The clean release run, ``release12``, is in progress (runs/signoff.rst).
 
 The count behind the goals
 --------------------------
@@ -121,7 +121,7 @@ Every other check passed, the bench (16 runs), coverage, mutants, gate-level sim
      - at most 2,300
      - 1,859
 
-Timing and clock figures before and after, from the sign-off runs of ``gated`` and ``sat1``:
+Timing and clock figures before and after, from the sign-off runs of ``gated``, ``sat1`` and ``sat2`` (below) and the block's and hand-off checks on their databases:
 
 .. list-table::
    :header-rows: 1
@@ -129,50 +129,60 @@ Timing and clock figures before and after, from the sign-off runs of ``gated`` a
    * - Figure
      - Release 1.1 (``gated``)
      - Release 1.2 ECO (``sat1``)
+     - Release 1.2 ECO (``sat2``)
    * - Setup, func, SS / TT / FF (ps)
      - +21.5 / +154.9 / +216.2
      - +21.8 / +154.3 / +216.3
+     - +21.8 / +153.7 / +215.6
    * - Setup, shift, SS / TT / FF (ps)
      - +354.2 / +383.7 / +399.1
      - +352.5 / +382.7 / +398.3
+     - +353.5 / +383.3 / +398.8
    * - Hold, SS / TT / FF (ps), both modes
      - +13.7 / +9.2 / +6.1
+     - +13.7 / +9.2 / +5.1
      - +13.7 / +9.2 / +5.1
    * - clk insertion, largest and mean (``check-clock``, ps)
      - 341.8, 300.1
      - 341.8, 300.2
+     - 341.8, 300.1
    * - clk skew (``check-clock``; sign-off, extracted) (ps)
+     - 62.7; 57.6
      - 62.7; 57.6
      - 62.7; 57.6
    * - Clock-pin slew at TT (ps)
      - 37.7
      - 82.4, 20 pins over 60
+     - 37.7, none over 60
    * - Port-register skew (ps)
      - 34.5
      - 34.1
+     - 34.2
    * - Pair check hold at FF / SS, setup at SS (ps)
      - +26.0 / +87.5, +413.5
+     - +26.0 / +87.5, +413.6
      - +26.0 / +87.5, +413.6
    * - Liberty model, worst arc at SS / TT / FF (ps)
      - 0.254 / 0.225 / 0.146
      - 0.340 / 0.225 / 0.146
+     - 0.254 / 0.257 / 0.146
    * - Power at TT on the workload (mW)
      - 63.12
      - 63.19
+     - 63.18
    * - Cells at synthesis, placed
      - 116,057, 115,245
      - 116,651, 116,035
+     - 116,651, 116,008
 
 The block's own checks and the hand-off checks passed on the ECO database: ``check-scan`` (16 chains, 16,217 flip-flops), ``check-clock``, ``check-vt`` (SLVT 1.23%), ``check-utilization`` (53.4% after the ECO), ``check-pins``, ``check-model``, ``check-pair``, and ``check-chain`` and ``check-xprop`` on the patched RTL. The LEF and the pin order that ``make eco-views`` wrote equal release 1.1's byte for byte.
 
-.. image:: eco_saturation.png
-
-The final layout of run ``sat1`` with the 827 cells that release 1.1's final database lacks drawn in black, each at least 2 um wide (``scripts/layout_picture.py --new-since``). Most sit in the gate unit's lanes and in the register file at the bottom. The worst path of each timing report is in worst_paths_saturation.txt.
+Run ``sat1``'s layout picture, with its 827 new cells marked, and its worst paths are in runs/ at a80ae16; the files there now hold run ``sat2``'s (below).
 
 The clock-pin slew
 ~~~~~~~~~~~~~~~~~~
 
-A timing session on the final database with the flow's extracted parasitics at TT lists the same 20 pins as sign-off, from 82.4 ps down to 60.5 ps. Fourteen hang on one leaf net of lane 0's pass clock gate, ``pass_clk_split1``: its four release 1.1 registers (two ``pass_mode`` and two ``pass_bias`` bits, 76.3 to 76.9 ps) and ten of the new pass registers (mask, parity and first-pass bit). The other six are new pass registers of lane 2 on one leaf of its gate. The ECO gave each new flip-flop the leaf net of its nearest release 1.1 register on the same gate, but it placed the new flip-flops at the middle of their data nets, up to 27 um from that register, so ten sinks and their wire went onto one clone of the gate. The miss stands in signoff/pending with its figure.
+A timing session on the final database with the flow's extracted parasitics at TT lists the same 20 pins as sign-off, from 82.4 ps down to 60.5 ps. Fourteen hang on one leaf net of lane 0's pass clock gate, ``pass_clk_split1``: its four release 1.1 registers (two ``pass_mode`` and two ``pass_bias`` bits, 76.3 to 76.9 ps) and ten of the new pass registers (mask, parity and first-pass bit). The other six are new pass registers of lane 2 on one leaf of its gate. The ECO gave each new flip-flop the leaf net of its nearest release 1.1 register on the same gate, but it placed the new flip-flops at the middle of their data nets, up to 27 um from that register, so ten sinks and their wire went onto one clone of the gate. The miss stood in signoff/pending with its figure until run ``sat2`` (below) removed its cause.
 
 The stage now chooses the leaf first and places the flip-flop there: each new flip-flop takes the nearest leaf net of its own gate or root that has taken fewer than three new sinks, starts at the place of that leaf's nearest register, and the new gates are placed again at the middle of their nets before legalisation. The edits of the changed stage were run alone (``make eco-saturation-edit``) and timed with placement parasitics at TT, against the edits of run ``sat1`` timed the same way:
 
@@ -192,13 +202,111 @@ The stage now chooses the leaf first and places the flip-flop there: each new fl
      - 0
      - 3
 
-Run ``sat2`` then ran the changed ECO stage (7b8d521) through its route, on the same start database and at the same twelve threads, as a probe. Its router went from 4,335 violations through 862, 786, 64 and 2 to 2 after its five passes, where run ``sat1`` reached 0; the repair stage's route, which took run ``sat1`` from 202 to 0, was not run. A timing session at TT on its routed database, with parasitics extracted by the kit's rules and read back (the same session gives 82.4 ps and the same 20 pins on run ``sat1``'s final database, as sign-off did), reads::
+Run ``sat2`` below ran the changed stage through its route, repair and sign-off.
 
-    worst 37.691120 at u_gate_unit/g_store[0].g_row[6].update_entry[10]$_DFF_P_/CLK, 0 pins over 60 ps
+Run ``sat2``
+------------
 
-The worst clock pin is a release 1.1 register with release 1.1's own figure (37.7 ps). Run ``sat2`` has no repair, final database, views or sign-off, so the pending row stays until a full run signs the changed stage off.
+Run ``sat2`` is the changed ECO stage of 7b8d521 on run ``gated``'s final database, followed by the repair stage, the final database and GDS, the views and the sign-off command, at the same thread counts as run ``sat1`` (twelve for routing, four for each view). The repair stage and everything after it ran from c257930, which changes no script of 7b8d521. The ECO stage took 53 minutes, the repair stage 82, the final database and GDS 5, the views 21 and each sign-off run 35.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+::
+
+    eco: 739 cells added, 108 of them flip-flops
+    eco: 37 gates removed
+    eco: new cells placed at most 4.81 um from the middle of their nets
+    eco: 1361 nets touched
+    [INFO DRT-0199]   Number of violations = 4335.
+    [INFO DRT-0199]   Number of violations = 862.
+    [INFO DRT-0199]   Number of violations = 786.
+    [INFO DRT-0199]   Number of violations = 64.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+
+The cells, the removed gates and the cones are those of run ``sat1``. Each new flip-flop now took the nearest leaf net of its own gate or root with fewer than three new sinks, so 30 more leaf nets were touched (1,361 against 1,331). The router left two Metal Spacing markers between ``scan_en_tree_leaf_net_329`` and VSS on M3, which the repair stage's route then cleared.
+
+The repair stage
+~~~~~~~~~~~~~~~~
+
+::
+
+    eco: round 1, setup -194.1 ps, hold -25.6 ps, 0 cells swapped
+    eco: 149 cells swapped from _L to _SL
+    eco: u_gate_unit/_00084_, 656.3 ps, 56 loads in 4 clusters, setup at the loads -130.3 ps before
+    eco: 4 slew buffers inserted
+    eco: hold round 2, setup 21.7 ps, hold 5.1 ps, 57 cells inserted
+    [ERROR DRT-1231] Pin u_gate_unit/g_store\[0\].g_bank\[1\].hold_entry\[7\]$_DFF_P_/SE does not have access point
+    eco: attempt 2, 1 nets without pin access in earlier attempts
+    [INFO DRT-0199]   Number of violations = 290.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 router markers after the ECO, 2 before
+
+The read pointer's QN (``u_gate_unit/_00084_``) again drove 56 loads at 656 ps, as in run ``sat1``: the copied head multiplexers of the four lanes still take the register's own net, not the placer's buffers behind it, so the threshold-voltage swaps ran first (149 cells to SLVT, 202 in run ``sat1``) and the four slew buffers then mended the cause. The 57 delay cells (84 in run ``sat1``) sit on scan-in and data pins of new flip-flops. The first incremental route stopped on DRT-1231 at the scan-enable pin of a release 1.1 register; the stage's retry, which release 1.1's run ``gated`` needed too, routed that net again in a second attempt, whose route ended with no marker.
+
+The flow's timing sessions of this stage read the extracted SPEF and warn (STA-1650) that they find no net for names such as ``sat/u_gate_unit/g_lane\[2\].u_lane/_2532_``: of the 739 new nets, 610 carry escaped brackets in their names, the SPEF writes them with an escaped dot as well, and the reader does not match them back. The repair stage therefore timed those nets without wire parasitics, in run ``sat1`` as well. The sign-off command extracts and reads its own parasitics and gives no such warning, so its figures below stand; the stage's own estimate was 21.7 ps of setup against 21.8 ps at sign-off. This is listed as a weakness of the stage: the new nets should take names without brackets.
+
+Sign-off of run ``sat2``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-views`` rebuilt the Liberty models at SS, TT and FF, the SDC per mode, the netlist, the SPEF, the LEF and the pin order from the final database, and they were copied to views/saturation; the LEF and the pin order equal release 1.1's byte for byte. The first ``signoff run signoff/dewberry_gru_saturation.toml --record`` gave::
+
+    FAIL  clocks       16 of 17 items passed, 1276 s
+            fail pending/slew/*/TT: nothing fails under the pending row dewberry_gru_saturation:clocks:slew/*/TT: remove the row
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL dewberry_gru_saturation (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record
+
+The clock-pin slew of run ``sat1`` was gone (37.7 ps at most, a release 1.1 register, none of 16,217 pins over 60 ps), and the sign-off command asked for the pending row to go. With the row removed, the second run on the same database and views gave::
+
+    PASS  frozen       7 of 7 items passed, 581 s
+    PASS  clocks       16 of 16 items passed, 1411 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS dewberry_gru_saturation: 30 passed; not applicable: antenna, levels, faults, record
+
+Every check passed: the bench (16 runs), coverage, mutants, gate-level simulation (24 runs), ``equiv`` against the patched synthesis, ``rtl`` against the patched RTL, ``frozen`` with no change outside the listed flip-flops and removed gates, ``rebuilt`` against the committed views, timing, clocks, power, IR drop, routing, drc and lvs among them. Its figures are in runs/signoff.csv.
+
+The ECO's figures against its goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Run ``sat1``
+     - Run ``sat2``
+   * - ``cells_added``
+     - at most 900
+     - 827
+     - 800 (108 flip-flops, 615 cone gates, 16 inverters, 4 slew buffers, 57 delay cells)
+   * - ``cells_removed``
+     -
+     - 37
+     - 37
+   * - ``cells_resized``
+     -
+     - 202
+     - 149 (threshold-voltage swaps of the repair stage)
+   * - ``cells_moved``
+     - at most 0
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 2,300
+     - 1,859
+     - 1,838
+
+Setup in ``func`` at SS is +21.8 ps against release 1.1's +21.5 ps and the +16.8 ps that release 1.2 must hold; hold is met at every corner, +5.1 ps at FF against +6.1 ps in release 1.1, on a scan-in pin of a new flip-flop (``stage_parity[4]`` of lane 2). The timing and clock figures are in the table above. The block's own checks and the hand-off checks passed on run ``sat2``'s database: ``check-scan`` (16 chains, 16,217 flip-flops, the 108 new ones included, 40,263 bits shifted without error), ``check-clock`` (clk largest 341.8 ps, mean 300.1 ps, skew 62.7 ps), ``check-vt`` (SLVT 1.18% of 115,699 cells), ``check-utilization`` (53.0% at the floorplan, 53.4% after the ECO), ``check-pins``, ``check-model`` (worst arc 0.254, 0.257 and 0.146 ps at SS, TT and FF), ``check-pair`` (hold +26.0 ps at FF and +87.5 ps at SS, setup +413.6 ps at SS), and ``check-chain`` and ``check-xprop`` on the patched RTL.
+
+.. image:: eco_saturation.png
+
+The final layout of run ``sat2`` with the 800 cells that release 1.1's final database lacks drawn in black, each at least 2 um wide (``scripts/layout_picture.py --new-since``). Most sit in and beside the gate unit's lanes, some among the MAC array's registers whose leaf nets they share, and the rest in the register file at the bottom. The worst path of each timing report is in worst_paths_saturation.txt.
 
 Not run
 ~~~~~~~
 
-Run ``sat1`` is not the clean ``make signoff --record`` that the release needs: release 1.1's database was reused from run ``gated`` rather than rebuilt, and the ECO ran as separate make targets. The stage databases' SHA-1 were not compared with a second build.
+Runs ``sat1`` and ``sat2`` are not the clean ``make signoff --record`` that the release needs: release 1.1's database was reused from run ``gated`` rather than rebuilt, and the stages ran as separate make targets. The clean run ``release12`` started from an empty build folder with a clone of c257930; its first part, ``make groute``, rebuilt synthesis to global route with run ``gated``'s SHA-1 at every stage (runs/signoff.rst), and the rest is to finish from that build folder.

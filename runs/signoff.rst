@@ -1,6 +1,36 @@
 Sign-off
 ========
 
+Run release12, in parts
+-----------------------
+
+Run ``release12`` is release 1.2's clean ``make signoff --record``: it rebuilds release 1.1
+from the frozen files, applies the ECO, signs off the ECO configuration and runs the
+block's and hand-off checks on it. The whole run takes about ten hours on this machine,
+longer than a working session, so it runs in parts, each a make target that ends at a
+stage boundary, in one build folder under /var/cache that no other run writes. Each part
+starts from the databases that the part before it left; the make rules redo a stage only
+when the content of its inputs changes, and each stage database's SHA-1 below shows that
+the parts give what a single run gives. The thread counts are the pinned ones (eight for
+the flow, twelve for detailed routing and the ECO routes).
+
+Part 1, on 2026-12-26 from 00:34 to 01:54, was ``make groute`` in a clean clone of c257930
+with an empty build folder: synthesis 6 minutes, floorplan 2, placement 18, clock tree 35
+and global route 19. Its stage databases have the SHA-1 of run ``gated``'s (below), first
+20 hex digits::
+
+    1_synth          22aa3b68adebeeefbc3f
+    2_floorplan      d63fc2f179ad85acd8f1
+    3_place          2c70d58fced9b37c896d
+    4_cts            e981dfa379eb2a5e4af1
+    5_1_grt          5195eb536ff344f17848
+
+Part 2, ``make route`` (detailed routing) in the same folder, started at 03:35.
+
+The rest (release 1.1's ECO and final database, release 1.2's synthesis, ECO, repair,
+final database and views, and the sign-off command with the block's and hand-off checks,
+``make signoff SIGNOFF_ARGS=--record``) has not run.
+
 Run gated
 ---------
 
