@@ -8,7 +8,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 **Sign-off.** The signed-off release is 1.1, commit a9489d9. Run `gated`, one `make signoff --record` from a clean checkout of 12fae1b with an empty build folder, gave **SIGNOFF PASS (29 checks passed)**, and the block's own checks and the hand-off checks passed. The views that it built were committed (a9489d9) while its make was held between `make views` and the sign-off command, so that `rebuilt` compares the run's own views; run `dcsram`, built apart from the same inputs, has the same database at every stage (runs/signoff.rst). Power at TT on the workload is **63.1 mW**, against 96.0 mW in release 1.0.1 and the goal of 86.4 mW (runs/power.rst). The run took 6 hours 35 minutes on this machine (2.0 GHz). Release 1.0.1 (dafe150) stays in the table below; its LEF and pin order are the same as release 1.1's. The checkout holds no tags.
 
-**Release 1.2, in progress.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Its first routed ECO, run `sat1` on run `gated`'s database, met the ECO's goals (827 cells added against at most 900, 0 moved, 1,859 nets rerouted against at most 2,300) and every timing and deck check, and gave **SIGNOFF FAIL with 28 checks passed**: the clock pins of new flip-flops hung on distant leaf nets reach 82.4 ps of slew against 60 ps (20 of 16,217 pins, listed as pending), and the frozen table's exception patterns matched no name, which is fixed. Release 1.2 is not signed off, and the clean `make signoff --record` that its release needs has not run.
+**Release 1.2, signed off, release run in progress.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Run `sat2`, the ECO stage of 7b8d521 on run `gated`'s final database with its repair, views and sign-off, gave **SIGNOFF PASS (30 checks passed)** with its goals met (800 cells added against at most 900, 0 moved, 1,838 nets rerouted against at most 2,300), setup +21.8 ps at SS, hold +5.1 ps at FF, clock-pin slew 37.7 ps and 63.2 mW, and the block's own and hand-off checks passed on its database. The first routed ECO, run `sat1`, had failed on the slew of clock pins that it hung on distant leaf nets (82.4 ps against 60 ps). The clean `make signoff --record` that the release needs, run `release12`, is split at stage boundaries: its first part rebuilt release 1.1 to global route with run `gated`'s SHA-1 at every stage, and the rest is to run from its build folder (runs/signoff.rst).
 
 ## Releases
 
@@ -17,31 +17,31 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 | 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
 | 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
 | 1.1 | a9489d9 | `gated` (clean `make signoff --record` of 12fae1b, its views committed at a9489d9 before its sign-off command), `dcsram` (the same databases, built apart); estimates in `gating` and `dcsram` | SIGNOFF PASS, 29 checks, with the block's own and hand-off checks; 63.1 mW | views/ at a9489d9: LEF and pin order as in 1.0.1, Liberty at SS, TT and FF and SDC per mode from run `gated` |
-| 1.2 (not released) | a80ae16 | `sat1` (the ECO stages of ec94bfa on run `gated`'s final database, not a clean `make signoff`) | SIGNOFF FAIL, 28 checks passed: clock-pin slew 82.4 ps (pending) and the frozen exceptions (fixed, `--only frozen` passes); block and hand-off checks passed; 63.2 mW | views/saturation/ at a80ae16, from run `sat1`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
+| 1.2 (signed off, release run in progress) | 36fa05c | `sat2` (the ECO stage of 7b8d521 and the repair, views and sign-off of c257930 on run `gated`'s final database, not a clean `make signoff`); `sat1` (ec94bfa, a80ae16); `release12` (the clean `make signoff --record`, first part run) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks, in run `sat2`; 63.2 mW. Run `sat1`: SIGNOFF FAIL, 28 checks passed (clock-pin slew 82.4 ps) | views/saturation/ at 36fa05c, from run `sat2`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
 
 ## Targets
 
-Release 1.1's figures are from run `gated`: one `make signoff --record` from a clean checkout of 12fae1b, recorded in runs/signoff.csv, with the views committed at a9489d9 before its sign-off command, unless the row says otherwise. Release 1.2's are from run `sat1`, the ECO stages of ec94bfa on run `gated`'s final database, its sign-off command (`signoff run signoff/dewberry_gru_saturation.toml --record`) and the block's and hand-off checks on its database; that run is not a clean `make signoff` (runs/eco_saturation.rst). The last column names release 1.1's run. Release 1.0.1's figures (run `order`) are in runs/signoff.rst.
+Release 1.1's figures are from run `gated`: one `make signoff --record` from a clean checkout of 12fae1b, recorded in runs/signoff.csv, with the views committed at a9489d9 before its sign-off command, unless the row says otherwise. Release 1.2's are from run `sat2`, the ECO stage of 7b8d521 and the repair stage of c257930 on run `gated`'s final database, its sign-off command (`signoff run signoff/dewberry_gru_saturation.toml --record`, recorded in runs/signoff.csv) and the block's and hand-off checks on its database; that run is not a clean `make signoff` (runs/eco_saturation.rst). The last column names release 1.1's run. Release 1.0.1's figures (run `order`) are in runs/signoff.rst.
 
-| Target | Specification | Release 1.1, run `gated` | Release 1.2 ECO, run `sat1` | Run, commit |
+| Target | Specification | Release 1.1, run `gated` | Release 1.2 ECO, run `sat2` | Run, commit |
 |---|---|---|---|---|
 | Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | 24,576 cycles | sign-off bench, `gated`, a9489d9 |
 | Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | all 12 patched bench runs pass, `SATURATED` against the model's per-step flags in every run; 24 gate-level runs | sign-off bench and gatesim, `gated`, a9489d9 |
-| Core clock at SS | 888.9 ps | setup +21.5 ps at SS, +154.9 ps at TT, +216.2 ps at FF (func); shift +354.2, +383.7, +399.1 ps (release 1.0.1: +21.0 ps at SS) | setup +21.8 ps at SS, +154.3 ps at TT, +216.3 ps at FF (func); shift +352.5, +382.7, +398.3 ps | full sign-off, `gated`, a9489d9 |
+| Core clock at SS | 888.9 ps | setup +21.5 ps at SS, +154.9 ps at TT, +216.2 ps at FF (func); shift +354.2, +383.7, +399.1 ps (release 1.0.1: +21.0 ps at SS) | setup +21.8 ps at SS, +153.7 ps at TT, +215.6 ps at FF (func); shift +353.5, +383.3, +398.8 ps | full sign-off, `gated`, a9489d9 |
 | Hold, every corner | met | +13.7 ps at SS, +9.2 ps at TT, +6.1 ps at FF, in both modes | +13.7 ps at SS, +9.2 ps at TT, +5.1 ps at FF, in both modes | full sign-off, `gated`, a9489d9 |
 | Slew | at most 0.32 ns | met at SS, TT and FF, worst 0.277 ns (`electrical` passes) | met (`electrical` passes) | full sign-off, `gated`, a9489d9 |
 | Deck (DRC) | no class of marker beyond a stock block's | no marker of a rule that stock blocks do not break, in the 110 windows drawn, nor in the 385 windows that the sign-off draw and 29 further seeds judge together (165 never drawn, holding 0.17% of the placed cells); 0 router markers | no marker outside the stock rules in the 110 windows drawn; 0 router markers | full sign-off, `gated`, a9489d9; `make deck-coverage` on its GDS (runs/deck_coverage.rst) |
 | Weight and stall chain latency | equal, at most 3 cycles | exactly 2 cycles in every cycle of every bench run, and in `make check-chain` | exactly 2 cycles (`check-chain` on the patched RTL) | bench checker and `check-chain`, `gated`, a9489d9 |
 | Port budgets | 310 ps chain and frame streams, 890 ps AXI and irq | accepted by sign-off in both modes | accepted by sign-off in both modes | full sign-off, `gated`, a9489d9 |
 | Starting utilization | 54% | 53.0% on the L, with the hold-buffer allowance; 53.1% after routing | 53.0%; 53.4% after the ECO | `make check-utilization`, `gated`, a9489d9 |
-| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 300.1 ps, largest 341.8 ps (a gate-unit register), skew 62.7 ps; axi_clk: mean 304.8 ps, skew 9.6 ps. Sign-off, extracted: clk mean 259.5 ps, skew 57.6 ps. Above the 320 ps and 60 ps aimed at | clk: mean 300.2 ps, largest 341.8 ps, skew 62.7 ps; axi_clk unchanged. Sign-off, extracted: clk mean 260.0 ps, skew 57.6 ps | `make check-clock` and full sign-off, `gated`, a9489d9 |
-| Clock-pin slew, port-register skew | at most 60 ps at TT, 44.4 ps | 37.7 ps, 34.5 ps | **82.4 ps, 20 of 16,217 pins over (fails)**; 34.1 ps | full sign-off, `gated`, a9489d9 |
-| SLVT share | at most 28% of cells | 1.06% of 114,936 cells | 1.23% of 115,726 cells | `make check-vt`, `gated`, a9489d9 |
+| Clock insertion delay, skew | at most 350 ps, within 80 ps | clk: mean 300.1 ps, largest 341.8 ps (a gate-unit register), skew 62.7 ps; axi_clk: mean 304.8 ps, skew 9.6 ps. Sign-off, extracted: clk mean 259.5 ps, skew 57.6 ps. Above the 320 ps and 60 ps aimed at | clk: mean 300.1 ps, largest 341.8 ps, skew 62.7 ps; axi_clk unchanged. Sign-off, extracted: clk mean 259.9 ps, skew 57.6 ps | `make check-clock` and full sign-off, `gated`, a9489d9 |
+| Clock-pin slew, port-register skew | at most 60 ps at TT, 44.4 ps | 37.7 ps, 34.5 ps | 37.7 ps (a release 1.1 register; run `sat1`: 82.4 ps, failed); 34.2 ps | full sign-off, `gated`, a9489d9 |
+| SLVT share | at most 28% of cells | 1.06% of 114,936 cells | 1.18% of 115,699 cells | `make check-vt`, `gated`, a9489d9 |
 | Static IR drop | within 3% per rail | 0.57% (4.0 mV) on VSS, 0.32% on VDD, at 63.1 mW, with the specification's SRAM powers | 0.57% (4.0 mV) on VSS, at 63.2 mW | full sign-off, `gated`, a9489d9 |
-| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,109 flip-flops, 39,315 bits shifted without error | 16 chains, 16,217 flip-flops (the 108 new ones included), 40,839 bits shifted without error | `make check-scan` on the final netlist, `gated`, a9489d9 |
-| Liberty models | within 5 ps of the block | worst arc 0.254 ps at SS, 0.225 ps at TT, 0.146 ps at FF (1,362 arcs each) | worst arc 0.340 ps at SS, 0.225 ps at TT, 0.146 ps at FF | `make check-model`, `gated`, a9489d9 |
+| Scan chains | 16, every flip-flop, no clock mixing | 16 chains, 16,109 flip-flops, 39,315 bits shifted without error | 16 chains, 16,217 flip-flops (the 108 new ones included), 40,263 bits shifted without error | `make check-scan` on the final netlist, `gated`, a9489d9 |
+| Liberty models | within 5 ps of the block | worst arc 0.254 ps at SS, 0.225 ps at TT, 0.146 ps at FF (1,362 arcs each) | worst arc 0.254 ps at SS, 0.257 ps at TT, 0.146 ps at FF | `make check-model`, `gated`, a9489d9 |
 | Pair check | two abutted engines meet | setup +413.5 ps at SS; hold +87.5 ps at SS, +26.0 ps at FF (release 1.0.1: +10.5 ps), with 45 ps between the clock pins | setup +413.6 ps at SS; hold +87.5 ps at SS, +26.0 ps at FF | `make check-pair`, `gated`, a9489d9 |
-| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size, release 1.0.1's RTL) | 116,057 at synthesis, 115,245 placed after routing | 116,651 at synthesis of the patched RTL, 116,035 placed | sign-off `synth_cells` and `placed_cells`, `gated`, a9489d9 |
+| Cell count | about 48,000 (requirements); 119,267 at C = 4 (specification, Size, release 1.0.1's RTL) | 116,057 at synthesis, 115,245 placed after routing | 116,651 at synthesis of the patched RTL, 116,008 placed | sign-off `synth_cells` and `placed_cells`, `gated`, a9489d9 |
 | Outline | `die_area_um2` at most 51,743 | 51,742.7 | 51,742.7 | full sign-off, `gated`, a9489d9 |
 | Power at TT on the workload | at most 86.4 mW from release 1.1 (goal `power_mw`) | 63.1 mW (96.0 mW in release 1.0.1); clock tree and gates 9.6 mW (21.0 mW), above the 9 mW aimed at | 63.2 mW; clock tree and gates 9.6 mW | full sign-off, `gated`, a9489d9; `make power-report` on the same database (runs/power.rst) |
 
@@ -69,14 +69,15 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - Release 1.1, power recovery (runs/power.rst): clock gates on the SRAM clocks and read data and on the idle register banks (e11eb72), and clock leaf drivers sized by their load. Power at TT on the workload 63.1 mW against 96.0 mW (goal 86.4 mW), by group before and after (mW): SRAM Liberty 25.27 to 7.23, tree 17.30 to 7.59, clock gates 3.73 to 1.99, register clock pins 7.98 to 5.21, other register power 4.80 to 4.38, combinational logic 14.85 to 14.64, flat SRAM power 22.00 unchanged. Every target of release 1.0.1 stays met in run `gated`, with SIGNOFF PASS.
 
 - Release 1.2 sources (eco/saturation): `SATURATED` in the RTL as a patch to release 1.1's (108 flip-flops: the row mask of every pass in each lane, the step parity and first-pass bit that keep discarded attempts and the next step's clips out, and an exact clip flag from the requantizer), the model's per-step flag, the generator's side files and two new cases, and the bench's check of bit 10 in every run and its run `saturation`, which covers review findings E1, E2, E4 and E5 (doc/design_review.rst, eco/saturation/README.rst). The patched bench passes 16 of 16 items, coverage 3 of 3 and mutants 2 of 2 with no survivor in the new logic, and each new check was seen to fail on release 1.1's RTL or on a flipped model flag. CI applies the patches and runs the saturation configuration's `lock,design,bench`.
-- Release 1.2 ECO stage (`make eco-saturation`, runs/eco_saturation.rst): the cones of the new and changed registers found by comparing the two synthesis netlists, copied into release 1.1's final database with the old register-output inverters reused, the dead gates swept, the new cells legalised with every old cell locked, each new flip-flop clocked from the leaf net of its nearest neighbour on the same gate and stitched into that neighbour's chain, and routed incrementally, then repaired by release 1.1's timing ECO. Its goals, set before it ran from a written count (review finding E3), are met in run `sat1`: 827 cells added, 0 moved, 1,859 nets rerouted.
+- Release 1.2 ECO stage (`make eco-saturation`, runs/eco_saturation.rst): the cones of the new and changed registers found by comparing the two synthesis netlists, copied into release 1.1's final database with the old register-output inverters reused, the dead gates swept, the new cells legalised with every old cell locked, each new flip-flop clocked from the nearest leaf net of its own gate or root with fewer than three new sinks, placed among that leaf's registers and stitched into its neighbour's chain, and routed incrementally, then repaired by release 1.1's timing ECO. Its goals, set before it ran from a written count (review finding E3), are met in run `sat2`: 800 cells added, 0 moved, 1,838 nets rerouted.
+- Release 1.2 sign-off: run `sat2` gave SIGNOFF PASS with 30 checks, and the block's own and hand-off checks passed on its database; the clock-pin slew of run `sat1` (82.4 ps on 20 pins, from ten new flip-flops on one leaf net up to 27 um from its sinks) is 37.7 ps, a release 1.1 register, and its pending row is gone (runs/eco_saturation.rst).
 
 ## Open
 
 | Item | State |
 |---|---|
-| Release 1.2 clock-pin slew | 82.4 ps against 60 ps on 20 clock pins in run `sat1` (signoff/pending): ten new pass flip-flops of lane 0 and six of lane 2 joined one leaf net each of their pass clock gate, up to 27 um from its sinks. The ECO stage now gives each new flip-flop the nearest leaf with fewer than three new sinks and places it there. Probe run `sat2` routed the changed stage: extracted at TT, its worst clock pin reads 37.7 ps, a release 1.1 register, with none over 60 ps; its route ended with 2 router violations, which the repair stage was not run to clear, and it has no sign-off yet (runs/eco_saturation.rst) |
-| Release 1.2 release run | the clean `make signoff --record` of release 1.2 has not run; run `sat1` reused release 1.1's database and ran the ECO targets one by one |
+| Release 1.2 release run | run `release12`, the clean `make signoff --record` of release 1.2, runs in parts at stage boundaries from one build folder: its first part (`make groute`, 1 hour 20 minutes) rebuilt synthesis to global route with run `gated`'s SHA-1 at every stage; the rest, from detailed routing to the sign-off command and the block's and hand-off checks, has not run (runs/signoff.rst). Run `sat2` reused run `gated`'s database and ran the ECO targets one by one |
+| Release 1.2 ECO stage | the copied cones take the read pointer's own output net rather than the placer's buffers behind it, so its QN drove 56 loads at 656 ps until the repair stage's four slew buffers, after 149 threshold-voltage swaps that the buffers may have made unneeded. 610 of the 739 new nets carry escaped brackets in their names, which the flow's timing sessions do not match in the SPEF (STA-1650), so the repair stage timed them without wire parasitics; sign-off extracts its own and is not affected (runs/eco_saturation.rst) |
 | Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`, so the collision rule rests on the register file's code and a sweep of writes around the set; the core-reset case (E2) is tested at one reset point |
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run, and `--seed` draws others. On release 1.1's GDS the sign-off run's own draw and 29 seeds judged 385 windows together with no marker outside the stock rules (`make deck-coverage`, runs/deck_coverage.rst); that is every window that 46 probed seeds draw. 165 windows were never judged: 42 in the empty notch, 68 under the SRAMs (black boxes), and 55 near the die's edges, mostly the south-west corner. Together they hold 197 of the 115,245 placed cells (0.17%), besides fill, decap and tap cells and routing, which the deck has not read; more seeds hardly reach them |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
