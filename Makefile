@@ -149,10 +149,14 @@ ci-layout: place
 ci:
 	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function ci-layout ci-eco
 
-# Release 1.2's patches must apply, and its bench must pass on the patched RTL
-.PHONY: ci-eco
-ci-eco: eco-cases
+# Release 1.2's patches must apply, and its bench and the unit bench of SATURATED in the
+# register file must pass on the patched RTL
+.PHONY: ci-eco eco-unit
+ci-eco: eco-cases eco-unit
 	signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench
+
+eco-unit: eco-sources
+	bash eco/saturation/unit.sh
 
 # Clock tree, routing, ECO and the final database
 # Each stage restarts when its own inputs change. The ECO stage reads the routed database

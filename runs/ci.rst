@@ -217,6 +217,8 @@ A rehearsal on a clean clone of ec94bfa (release 1.2's ECO stage and its sign-of
 
 A rehearsal on a clean clone of d7e2369 (``make eco-sources`` and ``eco-cases`` as file targets, the run ``sat1`` records), the same way, beside the ECO stage's edits and timing sessions of up to two threads, passed in 26 minutes 32 seconds (exit status 0), ending ``ci: make ci passed in 26 min 32 s``. The commits after it change the ECO stage script, which CI does not run, and documents.
 
+``ci-eco`` also runs ``make eco-unit``, the unit bench of ``SATURATED`` in the patched register file and its two runs that must fail (eco/saturation/README.rst), which takes about 16 s beside the bench.
+
 Not checked
 -----------
 

@@ -87,6 +87,13 @@ The run takes about 19,600 cycles and 0.7 s.
      - frame 0 of ``clipedges`` on the second image, then a fresh ``clipedges`` frame 0
      - A core reset 90 words into the step, with ``STALL_LEVEL`` at 480 so that the engine is a few words behind. A read of ``IRQ_STATUS`` waits through the reset and must return 0, as must four more reads. The clean step that follows must leave the bit clear
 
+Unit bench of the register file
+-------------------------------
+
+``tb_saturated_status.sv`` drives the patched register file alone: its request side and its ``saturated_set`` input, so that a write of 1 to bit 10 can land in the very cycle of a set, which the top-level bench cannot place (Limits, below). It checks, against the Interface (Saturation status, Collisions), that the bit reads 0 after a reset, that a set alone sets it, that ``IRQ_ENABLE`` bit 10 passes it to the interrupt and the other bits do not, that a write of 1 to bits 0 to 9 leaves it and a write of 1 to bit 10 clears it, that a set and a write of 1 in the same cycle leave it set, both from clear and from set, and that a reset clears it: 13 checks in 62 cycles.
+
+``bash eco/saturation/unit.sh`` (``make eco-unit``, part of ``make ci``) builds it with Verilator on the patched RTL in build/eco/src and runs it three times: as it is, where it must pass; with ``+corrupt=1``, which expects the colliding write to win and must fail; and on a copy of the register file in which a write of 1 wins over a set, which must fail too. The three runs take about 16 s with the builds.
+
 Run times
 ---------
 
@@ -117,7 +124,7 @@ On release 1.1's RTL the patched bench fails ``small`` (``rounding``), ``idle`` 
 Limits
 ------
 
-On the patched RTL the step end follows the phase of ``axi_clk``. A step whose stream starts one cycle later ends zero or two cycles later, so its ``END`` bits always change on the same phase, and so does every register access. A raced access therefore reaches the set only on every other cycle. A skew of one cycle between ``END`` and ``SATURATED`` in one of the two directions is then hidden from the accesses, and whether ``irq`` shows it depends on the phase at which ``irq`` samples the status. A write landing in the very cycle of the set may not occur at all.
+On the patched RTL the step end follows the phase of ``axi_clk``. A step whose stream starts one cycle later ends zero or two cycles later, so its ``END`` bits always change on the same phase, and so does every register access. A raced access therefore reaches the set only on every other cycle. A skew of one cycle between ``END`` and ``SATURATED`` in one of the two directions is then hidden from the accesses, and whether ``irq`` shows it depends on the phase at which ``irq`` samples the status. A write landing in the very cycle of the set may not occur at all, so the unit bench above covers that collision at the register file.
 
 The core reset is given at one point of the step. Because every sum of the second image clips, a clipped value is in the lanes at any point of its passes.
 

@@ -78,7 +78,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 |---|---|
 | Release 1.2 release run | run `release12`, the clean `make signoff --record` of release 1.2, runs in parts at stage boundaries from one build folder: its first part (`make groute`, 1 hour 20 minutes) rebuilt synthesis to global route with run `gated`'s SHA-1 at every stage; the rest, from detailed routing to the sign-off command and the block's and hand-off checks, has not run (runs/signoff.rst). Run `sat2` reused run `gated`'s database and ran the ECO targets one by one |
 | Release 1.2 ECO stage | the copied cones take the read pointer's own output net rather than the placer's buffers behind it, so its QN drove 56 loads at 656 ps until the repair stage's four slew buffers, after 149 threshold-voltage swaps that the buffers may have made unneeded. 610 of the 739 new nets carry escaped brackets in their names, which the flow's timing sessions do not match in the SPEF (STA-1650), so the repair stage timed them without wire parasitics; sign-off extracts its own and is not affected (runs/eco_saturation.rst) |
-| Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`, so the collision rule rests on the register file's code and a sweep of writes around the set; the core-reset case (E2) is tested at one reset point |
+| Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`; the top-level bench sweeps writes around the set, and the collision itself is covered by a unit bench of the patched register file (`make eco-unit`, in CI), not at the ports. The core-reset case (E2) is tested at one reset point |
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run, and `--seed` draws others. On release 1.1's GDS the sign-off run's own draw and 29 seeds judged 385 windows together with no marker outside the stock rules (`make deck-coverage`, runs/deck_coverage.rst); that is every window that 46 probed seeds draw. 165 windows were never judged: 42 in the empty notch, 68 under the SRAMs (black boxes), and 55 near the die's edges, mostly the south-west corner. Together they hold 197 of the 115,245 placed cells (0.17%), besides fill, decap and tap cells and routing, which the deck has not read; more seeds hardly reach them |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
 | Cell count | 2.4 times the requirements' about 48,000 cells: 116,057 at synthesis in release 1.1. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size) |
