@@ -219,6 +219,8 @@ A rehearsal on a clean clone of d7e2369 (``make eco-sources`` and ``eco-cases`` 
 
 ``ci-eco`` also runs ``make eco-unit``, the unit bench of ``SATURATED`` in the patched register file and its two runs that must fail (eco/saturation/README.rst), which takes about 16 s beside the bench.
 
+A rehearsal on a clean clone of a3e6b9c (run ``sat2``'s records and the unit bench of ``SATURATED``), the same way, passed in 22 minutes 31 seconds (exit status 0), ending ``ci: make ci passed in 22 min 31 s``; it ran beside the first eight minutes of run ``release12``'s detailed route, which was then held until the rehearsal ended (runs/signoff.rst).
+
 Not checked
 -----------
 

@@ -25,7 +25,10 @@ and global route 19. Its stage databases have the SHA-1 of run ``gated``'s (belo
     4_cts            e981dfa379eb2a5e4af1
     5_1_grt          5195eb536ff344f17848
 
-Part 2, ``make route`` (detailed routing) in the same folder, started at 03:35.
+Part 2, ``make route`` (detailed routing) in the same folder, started at 03:35. A CI
+rehearsal ran beside it, and a watcher held the router (SIGSTOP, then SIGCONT) from
+03:46:26 to 03:59:49, when its memory passed 5 GB, so that the two together stayed within
+the machine's 47 GB; a held process computes nothing, so its result is unchanged.
 
 The rest (release 1.1's ECO and final database, release 1.2's synthesis, ECO, repair,
 final database and views, and the sign-off command with the block's and hand-off checks,
