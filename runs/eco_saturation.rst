@@ -268,7 +268,7 @@ The clock-pin slew of run ``sat1`` was gone (37.7 ps at most, a release 1.1 regi
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS dewberry_gru_saturation: 30 passed; not applicable: antenna, levels, faults, record
 
-Every check passed: the bench (16 runs), coverage, mutants, gate-level simulation (24 runs), ``equiv`` against the patched synthesis, ``rtl`` against the patched RTL, ``frozen`` with no change outside the listed flip-flops and removed gates, ``rebuilt`` against the committed views, timing, clocks, power, IR drop, routing, drc and lvs among them. Its figures are in runs/signoff.csv.
+Every check passed: the bench (16 runs), coverage, mutants, gate-level simulation (24 runs), ``equiv`` against the patched synthesis, ``rtl`` against the patched RTL, ``frozen`` with no change outside the listed flip-flops and removed gates, ``rebuilt`` against the committed views, timing, clocks, power, IR drop, routing, drc and lvs among them. Its figures are in runs/signoff.csv. The stage databases of run ``sat2``, for comparison with the clean release run, first 20 hex digits of their SHA-1: ECO stage ``5_route`` 2b11726a12d3350763c6, repair stage ``5_route`` 4d1162364e65df9881c8, ``6_final`` 9f0ebff25fecdef8b6e8.
 
 The ECO's figures against its goals:
 

@@ -30,6 +30,13 @@ rehearsal ran beside it, and a watcher held the router (SIGSTOP, then SIGCONT) f
 03:46:26 to 03:59:49, when its memory passed 5 GB, so that the two together stayed within
 the machine's 47 GB; a held process computes nothing, so its result is unchanged.
 
+Part 3, ``make eco-synth`` in the same folder from 04:08 to 04:13, beside part 2's route,
+synthesised the patched RTL. Its netlist and database have the SHA-1 of the ones that runs
+``sat1`` and ``sat2`` used::
+
+    1_2_yosys.v      6499298b48284bfe437a
+    1_synth          8b6e17468cfceae03899
+
 The rest (release 1.1's ECO and final database, release 1.2's synthesis, ECO, repair,
 final database and views, and the sign-off command with the block's and hand-off checks,
 ``make signoff SIGNOFF_ARGS=--record``) has not run.
