@@ -426,9 +426,9 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers after 4,335 at the ECO route's first pass and 290 at the repair route's; no deck marker outside the stock rules
      - 16,166
      - eco_saturation.rst
-   * - release12 (first part)
+   * - release12 (parts 1 to 3)
      - c257930 (clean clone, empty build folder)
-     - release 1.1's stages to global route, ``make groute``, each database with run ``gated``'s SHA-1; the rest of the clean ``make signoff --record`` not yet run
+     - release 1.1's stages to the routed database (``make groute``, ``make route``) and release 1.2's synthesis (``make eco-synth``), each database with the SHA-1 of runs ``gated`` and ``sat2``; the rest of the clean ``make signoff --record`` not yet run
      -
      -
      -

@@ -29,6 +29,11 @@ Part 2, ``make route`` (detailed routing) in the same folder, started at 03:35. 
 rehearsal ran beside it, and a watcher held the router (SIGSTOP, then SIGCONT) from
 03:46:26 to 03:59:49, when its memory passed 5 GB, so that the two together stayed within
 the machine's 47 GB; a held process computes nothing, so its result is unchanged.
+The route ended at 05:22, 1 hour 47 minutes after its start with 13 of them held, and
+its databases have run ``gated``'s SHA-1::
+
+    5_2_route        ae80aedcea781fb22885
+    5_route          dba0070b0d9c24d53b6e
 
 Part 3, ``make eco-synth`` in the same folder from 04:08 to 04:13, beside part 2's route,
 synthesised the patched RTL. Its netlist and database have the SHA-1 of the ones that runs
@@ -37,9 +42,11 @@ synthesised the patched RTL. Its netlist and database have the SHA-1 of the ones
     1_2_yosys.v      6499298b48284bfe437a
     1_synth          8b6e17468cfceae03899
 
-The rest (release 1.1's ECO and final database, release 1.2's synthesis, ECO, repair,
-final database and views, and the sign-off command with the block's and hand-off checks,
-``make signoff SIGNOFF_ARGS=--record``) has not run.
+The rest (release 1.1's ECO and final database, release 1.2's ECO, repair, final
+database and views, and the sign-off command with the block's and hand-off checks, all in
+``make signoff SIGNOFF_ARGS=--record`` from the same folder) has not run. It takes about
+5 hours 15 minutes by the stage times of runs ``gated`` and ``sat2``, so it may need to be
+split once more, after ``make eco-saturation-final``.
 
 Run gated
 ---------

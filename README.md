@@ -8,7 +8,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 **Sign-off.** The signed-off release is 1.1, commit a9489d9. Run `gated`, one `make signoff --record` from a clean checkout of 12fae1b with an empty build folder, gave **SIGNOFF PASS (29 checks passed)**, and the block's own checks and the hand-off checks passed. The views that it built were committed (a9489d9) while its make was held between `make views` and the sign-off command, so that `rebuilt` compares the run's own views; run `dcsram`, built apart from the same inputs, has the same database at every stage (runs/signoff.rst). Power at TT on the workload is **63.1 mW**, against 96.0 mW in release 1.0.1 and the goal of 86.4 mW (runs/power.rst). The run took 6 hours 35 minutes on this machine (2.0 GHz). Release 1.0.1 (dafe150) stays in the table below; its LEF and pin order are the same as release 1.1's. The checkout holds no tags.
 
-**Release 1.2, signed off, release run in progress.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Run `sat2`, the ECO stage of 7b8d521 on run `gated`'s final database with its repair, views and sign-off, gave **SIGNOFF PASS (30 checks passed)** with its goals met (800 cells added against at most 900, 0 moved, 1,838 nets rerouted against at most 2,300), setup +21.8 ps at SS, hold +5.1 ps at FF, clock-pin slew 37.7 ps and 63.2 mW, and the block's own and hand-off checks passed on its database. The first routed ECO, run `sat1`, had failed on the slew of clock pins that it hung on distant leaf nets (82.4 ps against 60 ps). The clean `make signoff --record` that the release needs, run `release12`, is split at stage boundaries: its first part rebuilt release 1.1 to global route with run `gated`'s SHA-1 at every stage, and the rest is to run from its build folder (runs/signoff.rst).
+**Release 1.2, signed off, release run in progress.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Run `sat2`, the ECO stage of 7b8d521 on run `gated`'s final database with its repair, views and sign-off, gave **SIGNOFF PASS (30 checks passed)** with its goals met (800 cells added against at most 900, 0 moved, 1,838 nets rerouted against at most 2,300), setup +21.8 ps at SS, hold +5.1 ps at FF, clock-pin slew 37.7 ps and 63.2 mW, and the block's own and hand-off checks passed on its database. The first routed ECO, run `sat1`, had failed on the slew of clock pins that it hung on distant leaf nets (82.4 ps against 60 ps). The clean `make signoff --record` that the release needs, run `release12`, is split at stage boundaries: its first parts rebuilt release 1.1 to its routed database and release 1.2's synthesis with the SHA-1 of runs `gated` and `sat2` at every stage, and the rest, from release 1.1's ECO stage on, is to run from its build folder (runs/signoff.rst).
 
 ## Releases
 
@@ -17,7 +17,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 | 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
 | 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
 | 1.1 | a9489d9 | `gated` (clean `make signoff --record` of 12fae1b, its views committed at a9489d9 before its sign-off command), `dcsram` (the same databases, built apart); estimates in `gating` and `dcsram` | SIGNOFF PASS, 29 checks, with the block's own and hand-off checks; 63.1 mW | views/ at a9489d9: LEF and pin order as in 1.0.1, Liberty at SS, TT and FF and SDC per mode from run `gated` |
-| 1.2 (signed off, release run in progress) | 36fa05c | `sat2` (the ECO stage of 7b8d521 and the repair, views and sign-off of c257930 on run `gated`'s final database, not a clean `make signoff`); `sat1` (ec94bfa, a80ae16); `release12` (the clean `make signoff --record`, first part run) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks, in run `sat2`; 63.2 mW. Run `sat1`: SIGNOFF FAIL, 28 checks passed (clock-pin slew 82.4 ps) | views/saturation/ at 36fa05c, from run `sat2`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
+| 1.2 (signed off, release run in progress) | 36fa05c | `sat2` (the ECO stage of 7b8d521 and the repair, views and sign-off of c257930 on run `gated`'s final database, not a clean `make signoff`); `sat1` (ec94bfa, a80ae16); `release12` (the clean `make signoff --record`, run in parts, through release 1.1's detailed route so far) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks, in run `sat2`; 63.2 mW. Run `sat1`: SIGNOFF FAIL, 28 checks passed (clock-pin slew 82.4 ps) | views/saturation/ at 36fa05c, from run `sat2`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
 
 ## Targets
 
@@ -76,7 +76,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 | Item | State |
 |---|---|
-| Release 1.2 release run | run `release12`, the clean `make signoff --record` of release 1.2, runs in parts at stage boundaries from one build folder: its first part (`make groute`, 1 hour 20 minutes) rebuilt synthesis to global route with run `gated`'s SHA-1 at every stage; the rest, from detailed routing to the sign-off command and the block's and hand-off checks, has not run (runs/signoff.rst). Run `sat2` reused run `gated`'s database and ran the ECO targets one by one |
+| Release 1.2 release run | run `release12`, the clean `make signoff --record` of release 1.2, runs in parts at stage boundaries from one build folder: its first three parts (`make groute`, `make route` and `make eco-synth`, 3 hours 12 minutes) rebuilt release 1.1 from synthesis to the routed database and release 1.2's synthesis, each database with the SHA-1 of runs `gated` and `sat2`; the rest, from release 1.1's ECO stage to the sign-off command and the block's and hand-off checks, has not run (runs/signoff.rst). Run `sat2` reused run `gated`'s database and ran the ECO targets one by one |
 | Release 1.2 ECO stage | the copied cones take the read pointer's own output net rather than the placer's buffers behind it, so its QN drove 56 loads at 656 ps until the repair stage's four slew buffers, after 149 threshold-voltage swaps that the buffers may have made unneeded. 610 of the 739 new nets carry escaped brackets in their names, which the flow's timing sessions do not match in the SPEF (STA-1650), so the repair stage timed them without wire parasitics; sign-off extracts its own and is not affected (runs/eco_saturation.rst) |
 | Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`; the top-level bench sweeps writes around the set, and the collision itself is covered by a unit bench of the patched register file (`make eco-unit`, in CI), not at the ports. The core-reset case (E2) is tested at one reset point |
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run, and `--seed` draws others. On release 1.1's GDS the sign-off run's own draw and 29 seeds judged 385 windows together with no marker outside the stock rules (`make deck-coverage`, runs/deck_coverage.rst); that is every window that 46 probed seeds draw. 165 windows were never judged: 42 in the empty notch, 68 under the SRAMs (black boxes), and 55 near the die's edges, mostly the south-west corner. Together they hold 197 of the 115,245 placed cells (0.17%), besides fill, decap and tap cells and routing, which the deck has not read; more seeds hardly reach them |
