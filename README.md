@@ -95,7 +95,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and release 1.2's patches and bench (`make eco-cases`, then `signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench`). `make signoff` rebuilds every stage whose inputs changed down to release 1.1's GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then release 1.2 on it (`make eco-synth`, `eco-saturation`, `eco-saturation-final`: about 2 hours), builds release 1.2's views (`make eco-views`) and runs its sign-off command and the block's own and hand-off checks on it (`make signoff-eco eco-block-checks`). `make signoff-1.1` signs off release 1.1 the same way. On run `order` it took 4 hours 51 minutes on this machine (2.0 GHz) from an empty build folder to the end of the views (synthesis 9 minutes, floorplan 3, placement 18, clock tree 15, global route 27, detailed route 110 at 12 threads, ECO 70, final database and GDS 6, views 32), and the sign-off command and the block's and hand-off checks take 49 minutes more side by side; run `slew` took 2 hours 42 minutes in all on a faster machine. It therefore runs outside CI.
+It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and release 1.2's patches, the unit bench of `SATURATED` in the patched register file and the patched bench (`make eco-cases` and `eco-unit`, then `signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench`). `make signoff` rebuilds every stage whose inputs changed down to release 1.1's GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then release 1.2 on it (`make eco-synth`, `eco-saturation`, `eco-saturation-final`: about 2 hours), builds release 1.2's views (`make eco-views`) and runs its sign-off command and the block's own and hand-off checks on it (`make signoff-eco eco-block-checks`). `make signoff-1.1` signs off release 1.1 the same way. On run `order` it took 4 hours 51 minutes on this machine (2.0 GHz) from an empty build folder to the end of the views (synthesis 9 minutes, floorplan 3, placement 18, clock tree 15, global route 27, detailed route 110 at 12 threads, ECO 70, final database and GDS 6, views 32), and the sign-off command and the block's and hand-off checks take 49 minutes more side by side; run `slew` took 2 hours 42 minutes in all on a faster machine. It therefore runs outside CI.
 
 `make power-report` writes the power of every instance on the workload, by group and by unit, with the SRAM, clock gate and ungated register tables, from the sign-off command's folder (runs/power.rst).
 
