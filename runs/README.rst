@@ -426,15 +426,15 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers after 4,335 at the ECO route's first pass and 290 at the repair route's; no deck marker outside the stock rules
      - 16,166
      - eco_saturation.rst
-   * - release12 (parts 1 to 3)
-     - c257930 (clean clone, empty build folder)
-     - release 1.1's stages to the routed database (``make groute``, ``make route``) and release 1.2's synthesis (``make eco-synth``), each database with the SHA-1 of runs ``gated`` and ``sat2``; the rest of the clean ``make signoff --record`` not yet run
-     -
-     -
-     -
-     -
-     -
-     -
+   * - release12
+     - c257930 to 8f04b9b (clean clone, empty build folder, five parts)
+     - release 1.2's clean ``make signoff --record``: release 1.1 rebuilt to its final database, the ECO, repair, final database, views, SIGNOFF PASS (29 checks; ``lock`` not applicable in the clone), block and hand-off checks passed; every stage database with the SHA-1 of runs ``gated`` and ``sat2``, the views and the record equal to run ``sat2``'s
+     - +21.8 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 router markers; no deck marker outside the stock rules
+     - 16,166
      - signoff.rst
 
 The drc check's further runs on release 1.0.1's and release 1.1's GDS, each with its own

@@ -6,7 +6,7 @@ Run release12, in parts
 
 Run ``release12`` is release 1.2's clean ``make signoff --record``: it rebuilds release 1.1
 from the frozen files, applies the ECO, signs off the ECO configuration and runs the
-block's and hand-off checks on it. The whole run takes about ten hours on this machine,
+block's and hand-off checks on it. The whole run takes about seven and a half hours on this machine,
 longer than a working session, so it runs in parts, each a make target that ends at a
 stage boundary, in one build folder under /var/cache that no other run writes. Each part
 starts from the databases that the part before it left; the make rules redo a stage only
@@ -42,11 +42,52 @@ synthesised the patched RTL. Its netlist and database have the SHA-1 of the ones
     1_2_yosys.v      6499298b48284bfe437a
     1_synth          8b6e17468cfceae03899
 
-The rest (release 1.1's ECO and final database, release 1.2's ECO, repair, final
-database and views, and the sign-off command with the block's and hand-off checks, all in
-``make signoff SIGNOFF_ARGS=--record`` from the same folder) has not run. It takes about
-5 hours 15 minutes by the stage times of runs ``gated`` and ``sat2``, so it may need to be
-split once more, after ``make eco-saturation-final``.
+Part 4, ``make eco-saturation-final`` in the same folder after the clone was brought up to
+8f04b9b (the later commits change only the unit bench of ``SATURATED``, the CI target that
+runs it, the documents and the committed views and records), ran on 2026-12-26 from 05:45
+to 09:02, 3 hours 16 minutes. Release 1.1's ECO stage took 64 minutes (analysis 5, a first
+incremental route of 20 that stopped on DRT-1231 at ``scan_en_tree_leaf_net_248``, as in run
+``gated``, and a second of 43), its final database and GDS 10; release 1.2's ECO stage took
+48 minutes, its repair stage 64 (analysis 4, a first route of 18 that stopped on DRT-1231 at
+``scan_en_tree_leaf_net_236``, as in run ``sat2``, and a second of 46) and its final
+database and GDS 10. The cone count and the change script equal run ``sat2``'s, and every
+database has the SHA-1 of run ``gated`` (release 1.1) or run ``sat2`` (release 1.2)::
+
+    ECO 5_route            18044971782073fe7c8c   (release 1.1)
+    6_final                5d055fcb27909912a6e8   (release 1.1)
+    saturation 5_route     2b11726a12d3350763c6   (release 1.2 ECO stage)
+    repair 5_route         4d1162364e65df9881c8   (release 1.2 repair stage)
+    repair 6_final         9f0ebff25fecdef8b6e8   (release 1.2)
+
+Part 5, ``make signoff SIGNOFF_ARGS=--record`` in the same folder, started at 09:02: release
+1.2's views, then its sign-off command and the block's and hand-off checks side by side.
+Its views took 27 minutes and came out byte for byte equal to the committed views/saturation
+(LEF, pin order, Liberty at SS, TT and FF, SDC per mode). The sign-off command (2,223 s) and
+the block's and hand-off checks then ran side by side, and the part ended at 10:07, 1 hour
+5 minutes after its start. The verdict::
+
+    SIGNOFF PASS dewberry_gru_saturation: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+Run ``sat2`` passed 30 checks: the difference is ``lock``, which the command marks not
+applicable when the checkout has no locked limits beside it, as the clean clone under
+/var/cache had not. ``signoff run signoff/dewberry_gru_saturation.toml --only lock`` in the
+working checkout on the same files (8f04b9b) passed 2 of 2 items, and release 1.1's
+configuration 3 of 3. The figures that the run wrote to runs/signoff.csv are the committed ones
+of run ``sat2``, line for line, and the worst path of every timing report is the same
+(runs/worst_paths_saturation.txt, now written from this run). The block's own and hand-off
+checks all passed with run ``sat2``'s figures: ``check-scan`` 16 chains, 16,217 flip-flops,
+40,263 bits; ``check-clock`` clk mean 300.1 ps, largest 341.8 ps, skew 62.7 ps;
+``check-vt`` SLVT 1.18% of 115,699 cells; ``check-utilization`` 53.0% and 53.4%;
+``check-model`` worst arc 0.254, 0.257 and 0.146 ps at SS, TT and FF; ``check-pair`` setup
++413.6 ps at SS, hold +87.5 ps at SS; ``check-chain`` 198 cycles without error;
+``check-xprop`` 152 cycles without an unknown control output; and ``check-pins``. The
+make output ends ``hand-off checks: all passed`` and ``block checks: all passed``.
+
+Run ``release12`` thus gave release 1.2's SIGNOFF PASS from a clean clone and an empty build
+folder, with the SHA-1 of runs ``gated`` and ``sat2`` at every stage database. Its parts took
+7 hours 28 minutes of wall time in sequence (part 1 1 hour 20 minutes, part 2 1 hour 47 with
+13 minutes held, part 4 3 hours 16, part 5 1 hour 5; part 3 ran beside part 2).
+RELEASE11_RESULT
 
 Run gated
 ---------

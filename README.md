@@ -8,7 +8,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 **Sign-off.** The signed-off release is 1.1, commit a9489d9. Run `gated`, one `make signoff --record` from a clean checkout of 12fae1b with an empty build folder, gave **SIGNOFF PASS (29 checks passed)**, and the block's own checks and the hand-off checks passed. The views that it built were committed (a9489d9) while its make was held between `make views` and the sign-off command, so that `rebuilt` compares the run's own views; run `dcsram`, built apart from the same inputs, has the same database at every stage (runs/signoff.rst). Power at TT on the workload is **63.1 mW**, against 96.0 mW in release 1.0.1 and the goal of 86.4 mW (runs/power.rst). The run took 6 hours 35 minutes on this machine (2.0 GHz). Release 1.0.1 (dafe150) stays in the table below; its LEF and pin order are the same as release 1.1's. The checkout holds no tags.
 
-**Release 1.2, signed off, release run in progress.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Run `sat2`, the ECO stage of 7b8d521 on run `gated`'s final database with its repair, views and sign-off, gave **SIGNOFF PASS (30 checks passed)** with its goals met (800 cells added against at most 900, 0 moved, 1,838 nets rerouted against at most 2,300), setup +21.8 ps at SS, hold +5.1 ps at FF, clock-pin slew 37.7 ps and 63.2 mW, and the block's own and hand-off checks passed on its database. The first routed ECO, run `sat1`, had failed on the slew of clock pins that it hung on distant leaf nets (82.4 ps against 60 ps). The clean `make signoff --record` that the release needs, run `release12`, is split at stage boundaries: its first parts rebuilt release 1.1 to its routed database and release 1.2's synthesis with the SHA-1 of runs `gated` and `sat2` at every stage, and the rest, from release 1.1's ECO stage on, is to run from its build folder (runs/signoff.rst).
+**Release 1.2 is signed off.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Run `release12`, the clean `make signoff --record` of release 1.2 from a clone with an empty build folder, run in parts at make-target boundaries and finished on 8f04b9b, gave **SIGNOFF PASS (29 checks passed; `lock` not applicable in the clone, and passing on the same files in this checkout)**, and the block's own and hand-off checks passed. Every stage database has the SHA-1 of runs `gated` (release 1.1) and `sat2` (release 1.2), the rebuilt views are byte for byte the committed views/saturation, and the recorded figures are run `sat2`'s (runs/signoff.rst). The goals are met (800 cells added against at most 900, 0 moved, 1,838 nets rerouted against at most 2,300), with setup +21.8 ps at SS, hold +5.1 ps at FF, clock-pin slew 37.7 ps and 63.2 mW. The first routed ECO, run `sat1`, had failed on the slew of clock pins that it hung on distant leaf nets (82.4 ps against 60 ps).
 
 ## Releases
 
@@ -17,13 +17,13 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 | 1.0 | e019f62 | `pins` | SIGNOFF OPEN, not signed off: slew on three nets and one deck marker, each listed as pending | views/ at e019f62, from run `pins` |
 | 1.0.1 | dafe150 | `order` (clean `make signoff` of b4bc5eb, views committed at e68771e), `repeat` (clean `make signoff` of d516d3d) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks | views/ at dafe150: LEF, Liberty at SS, TT and FF, SDC per mode and the pin order, from run `order`; run `repeat` rebuilt them equal |
 | 1.1 | a9489d9 | `gated` (clean `make signoff --record` of 12fae1b, its views committed at a9489d9 before its sign-off command), `dcsram` (the same databases, built apart); estimates in `gating` and `dcsram` | SIGNOFF PASS, 29 checks, with the block's own and hand-off checks; 63.1 mW | views/ at a9489d9: LEF and pin order as in 1.0.1, Liberty at SS, TT and FF and SDC per mode from run `gated` |
-| 1.2 (signed off, release run in progress) | 36fa05c | `sat2` (the ECO stage of 7b8d521 and the repair, views and sign-off of c257930 on run `gated`'s final database, not a clean `make signoff`); `sat1` (ec94bfa, a80ae16); `release12` (the clean `make signoff --record`, run in parts, through release 1.1's detailed route so far) | SIGNOFF PASS, 30 checks, with the block's own and hand-off checks, in run `sat2`; 63.2 mW. Run `sat1`: SIGNOFF FAIL, 28 checks passed (clock-pin slew 82.4 ps) | views/saturation/ at 36fa05c, from run `sat2`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
+| 1.2 | 8f04b9b | `release12` (clean `make signoff --record` in parts, from c257930 to 8f04b9b, every stage database equal to runs `gated` and `sat2`); `sat2` (the ECO stage of 7b8d521 and the repair, views and sign-off of c257930 on run `gated`'s final database); `sat1` (ec94bfa, a80ae16) | SIGNOFF PASS, 29 checks (`lock` not applicable in the clone), with the block's own and hand-off checks, in run `release12`; 30 checks in run `sat2`; 63.2 mW. Run `sat1`: SIGNOFF FAIL, 28 checks passed (clock-pin slew 82.4 ps) | views/saturation/ at 36fa05c, from run `sat2`, rebuilt byte for byte by run `release12`: LEF and pin order equal to release 1.1's, Liberty at SS, TT and FF and SDC per mode rebuilt |
 
 ## Targets
 
-Release 1.1's figures are from run `gated`: one `make signoff --record` from a clean checkout of 12fae1b, recorded in runs/signoff.csv, with the views committed at a9489d9 before its sign-off command, unless the row says otherwise. Release 1.2's are from run `sat2`, the ECO stage of 7b8d521 and the repair stage of c257930 on run `gated`'s final database, its sign-off command (`signoff run signoff/dewberry_gru_saturation.toml --record`, recorded in runs/signoff.csv) and the block's and hand-off checks on its database; that run is not a clean `make signoff` (runs/eco_saturation.rst). The last column names release 1.1's run. Release 1.0.1's figures (run `order`) are in runs/signoff.rst.
+Release 1.1's figures are from run `gated`: one `make signoff --record` from a clean checkout of 12fae1b, recorded in runs/signoff.csv, with the views committed at a9489d9 before its sign-off command, unless the row says otherwise. Release 1.2's are from run `release12`, the clean `make signoff --record` of release 1.2, run in parts and finished on 8f04b9b, recorded in runs/signoff.csv; they equal run `sat2`'s figure for figure, since every stage database of the two runs has the same SHA-1 (runs/signoff.rst, runs/eco_saturation.rst). The last column names release 1.1's run. Release 1.0.1's figures (run `order`) are in runs/signoff.rst.
 
-| Target | Specification | Release 1.1, run `gated` | Release 1.2 ECO, run `sat2` | Run, commit |
+| Target | Specification | Release 1.1, run `gated` | Release 1.2 ECO, run `release12` | Run, commit |
 |---|---|---|---|---|
 | Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | 24,576 cycles | sign-off bench, `gated`, a9489d9 |
 | Bit-exact against the model | every state word | all 11 bench runs pass, and the 22 gate-level runs of the synthesised and final netlists | all 12 patched bench runs pass, `SATURATED` against the model's per-step flags in every run; 24 gate-level runs | sign-off bench and gatesim, `gated`, a9489d9 |
@@ -70,13 +70,13 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 
 - Release 1.2 sources (eco/saturation): `SATURATED` in the RTL as a patch to release 1.1's (108 flip-flops: the row mask of every pass in each lane, the step parity and first-pass bit that keep discarded attempts and the next step's clips out, and an exact clip flag from the requantizer), the model's per-step flag, the generator's side files and two new cases, and the bench's check of bit 10 in every run and its run `saturation`, which covers review findings E1, E2, E4 and E5 (doc/design_review.rst, eco/saturation/README.rst). The patched bench passes 16 of 16 items, coverage 3 of 3 and mutants 2 of 2 with no survivor in the new logic, and each new check was seen to fail on release 1.1's RTL or on a flipped model flag. CI applies the patches and runs the saturation configuration's `lock,design,bench`.
 - Release 1.2 ECO stage (`make eco-saturation`, runs/eco_saturation.rst): the cones of the new and changed registers found by comparing the two synthesis netlists, copied into release 1.1's final database with the old register-output inverters reused, the dead gates swept, the new cells legalised with every old cell locked, each new flip-flop clocked from the nearest leaf net of its own gate or root with fewer than three new sinks, placed among that leaf's registers and stitched into its neighbour's chain, and routed incrementally, then repaired by release 1.1's timing ECO. Its goals, set before it ran from a written count (review finding E3), are met in run `sat2`: 800 cells added, 0 moved, 1,838 nets rerouted.
+- Release 1.2 release run: run `release12`, the clean `make signoff --record` from a clone with an empty build folder, ran in five parts at make-target boundaries (`make groute`, `route`, `eco-synth`, `eco-saturation-final`, then `make signoff SIGNOFF_ARGS=--record`; 7 hours 28 minutes of wall time) and gave SIGNOFF PASS with 29 checks (`lock` not applicable in the clone; it passes on the same files in this checkout) and the block's own and hand-off checks passed. Each stage database has the SHA-1 of runs `gated` and `sat2`, the views are byte for byte the committed ones, and the record equals run `sat2`'s (runs/signoff.rst).
 - Release 1.2 sign-off: run `sat2` gave SIGNOFF PASS with 30 checks, and the block's own and hand-off checks passed on its database; the clock-pin slew of run `sat1` (82.4 ps on 20 pins, from ten new flip-flops on one leaf net up to 27 um from its sinks) is 37.7 ps, a release 1.1 register, and its pending row is gone (runs/eco_saturation.rst).
 
 ## Open
 
 | Item | State |
 |---|---|
-| Release 1.2 release run | run `release12`, the clean `make signoff --record` of release 1.2, runs in parts at stage boundaries from one build folder: its first three parts (`make groute`, `make route` and `make eco-synth`, 3 hours 12 minutes) rebuilt release 1.1 from synthesis to the routed database and release 1.2's synthesis, each database with the SHA-1 of runs `gated` and `sat2`; the rest, from release 1.1's ECO stage to the sign-off command and the block's and hand-off checks, has not run (runs/signoff.rst). Run `sat2` reused run `gated`'s database and ran the ECO targets one by one |
 | Release 1.2 ECO stage | the copied cones take the read pointer's own output net rather than the placer's buffers behind it, so its QN drove 56 loads at 656 ps until the repair stage's four slew buffers, after 149 threshold-voltage swaps that the buffers may have made unneeded. 610 of the 739 new nets carry escaped brackets in their names, which the flow's timing sessions do not match in the SPEF (STA-1650), so the repair stage timed them without wire parasitics; sign-off extracts its own and is not affected (runs/eco_saturation.rst) |
 | Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`; the top-level bench sweeps writes around the set, and the collision itself is covered by a unit bench of the patched register file (`make eco-unit`, in CI), not at the ports. The core-reset case (E2) is tested at one reset point |
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run, and `--seed` draws others. On release 1.1's GDS the sign-off run's own draw and 29 seeds judged 385 windows together with no marker outside the stock rules (`make deck-coverage`, runs/deck_coverage.rst); that is every window that 46 probed seeds draw. 165 windows were never judged: 42 in the empty notch, 68 under the SRAMs (black boxes), and 55 near the die's edges, mostly the south-west corner. Together they hold 197 of the 115,245 placed cells (0.17%), besides fill, decap and tap cells and routing, which the deck has not read; more seeds hardly reach them |
@@ -95,7 +95,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and release 1.2's patches, the unit bench of `SATURATED` in the patched register file and the patched bench (`make eco-cases` and `eco-unit`, then `signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench`). `make signoff` rebuilds every stage whose inputs changed down to release 1.1's GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then release 1.2 on it (`make eco-synth`, `eco-saturation`, `eco-saturation-final`: about 2 hours), builds release 1.2's views (`make eco-views`) and runs its sign-off command and the block's own and hand-off checks on it (`make signoff-eco eco-block-checks`). `make signoff-1.1` signs off release 1.1 the same way. On run `order` it took 4 hours 51 minutes on this machine (2.0 GHz) from an empty build folder to the end of the views (synthesis 9 minutes, floorplan 3, placement 18, clock tree 15, global route 27, detailed route 110 at 12 threads, ECO 70, final database and GDS 6, views 32), and the sign-off command and the block's and hand-off checks take 49 minutes more side by side; run `slew` took 2 hours 42 minutes in all on a faster machine. It therefore runs outside CI.
+It runs the model's self-test, the unit benches, `signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and release 1.2's patches, the unit bench of `SATURATED` in the patched register file and the patched bench (`make eco-cases` and `eco-unit`, then `signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench`). `make signoff` rebuilds every stage whose inputs changed down to release 1.1's GDS (`make synth`, `floorplan`, `place`, `detailed-place`, `cts`, `groute`, `route`, `eco`, `final`), then release 1.2 on it (`make eco-synth`, `eco-saturation`, `eco-saturation-final`: about 2 hours), builds release 1.2's views (`make eco-views`) and runs its sign-off command and the block's own and hand-off checks on it (`make signoff-eco eco-block-checks`). `make signoff-1.1` signs off release 1.1 the same way. On run `order` it took 4 hours 51 minutes on this machine (2.0 GHz) from an empty build folder to the end of the views (synthesis 9 minutes, floorplan 3, placement 18, clock tree 15, global route 27, detailed route 110 at 12 threads, ECO 70, final database and GDS 6, views 32), and the sign-off command and the block's and hand-off checks take 49 minutes more side by side; run `slew` took 2 hours 42 minutes in all on a faster machine. It therefore runs outside CI. Run `release12`, release 1.2's clean run, took 7 hours 28 minutes of wall time in five parts from an empty build folder to the end of its checks (runs/signoff.rst).
 
 `make power-report` writes the power of every instance on the workload, by group and by unit, with the SRAM, clock gate and ungated register tables, from the sign-off command's folder (runs/power.rst).
 
