@@ -87,7 +87,10 @@ Run ``release12`` thus gave release 1.2's SIGNOFF PASS from a clean clone and an
 folder, with the SHA-1 of runs ``gated`` and ``sat2`` at every stage database. Its parts took
 7 hours 28 minutes of wall time in sequence (part 1 1 hour 20 minutes, part 2 1 hour 47 with
 13 minutes held, part 4 3 hours 16, part 5 1 hour 5; part 3 ran beside part 2).
-RELEASE11_RESULT
+Release 1.1's configuration was not signed off within run ``release12``. ``make signoff-1.1
+SIGNOFF_ARGS=--record`` started in the same folder at 10:07, on release 1.1's final database
+(SHA-1 5d055fcb27909912a6e8, equal to run ``gated``'s), and had not ended when this
+record was written; release 1.1's signed-off record stays run ``gated``'s.
 
 Run gated
 ---------
