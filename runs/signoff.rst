@@ -87,10 +87,15 @@ Run ``release12`` thus gave release 1.2's SIGNOFF PASS from a clean clone and an
 folder, with the SHA-1 of runs ``gated`` and ``sat2`` at every stage database. Its parts took
 7 hours 28 minutes of wall time in sequence (part 1 1 hour 20 minutes, part 2 1 hour 47 with
 13 minutes held, part 4 3 hours 16, part 5 1 hour 5; part 3 ran beside part 2).
-Release 1.1's configuration was not signed off within run ``release12``. ``make signoff-1.1
-SIGNOFF_ARGS=--record`` started in the same folder at 10:07, on release 1.1's final database
-(SHA-1 5d055fcb27909912a6e8, equal to run ``gated``'s), and had not ended when this
-record was written; release 1.1's signed-off record stays run ``gated``'s.
+Release 1.1's configuration was signed off in the same folder after part 5: ``make
+signoff-1.1 SIGNOFF_ARGS=--record`` from 10:07 to 11:18, on release 1.1's final database
+(SHA-1 5d055fcb27909912a6e8, equal to run ``gated``'s). Its views (31 minutes) are byte
+for byte the committed views/, the block's own and hand-off checks passed, and the verdict::
+
+    SIGNOFF PASS dewberry_gru: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Run ``gated`` passed 29, ``lock`` included, which is not applicable in the clone (see above).
+The release 1.1 figures that it wrote to runs/signoff.csv are run ``gated``'s, line for line.
 
 Run gated
 ---------

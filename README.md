@@ -8,7 +8,7 @@ dewberry-gru is the GRU inference engine of a speech-serving accelerator, harden
 
 **Sign-off.** The signed-off release is 1.1, commit a9489d9. Run `gated`, one `make signoff --record` from a clean checkout of 12fae1b with an empty build folder, gave **SIGNOFF PASS (29 checks passed)**, and the block's own checks and the hand-off checks passed. The views that it built were committed (a9489d9) while its make was held between `make views` and the sign-off command, so that `rebuilt` compares the run's own views; run `dcsram`, built apart from the same inputs, has the same database at every stage (runs/signoff.rst). Power at TT on the workload is **63.1 mW**, against 96.0 mW in release 1.0.1 and the goal of 86.4 mW (runs/power.rst). The run took 6 hours 35 minutes on this machine (2.0 GHz). Release 1.0.1 (dafe150) stays in the table below; its LEF and pin order are the same as release 1.1's. The checkout holds no tags.
 
-**Release 1.2 is signed off.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Run `release12`, the clean `make signoff --record` of release 1.2 from a clone with an empty build folder, run in parts at make-target boundaries and finished on 8f04b9b, gave **SIGNOFF PASS (29 checks passed; `lock` not applicable in the clone, and passing on the same files in this checkout)**, and the block's own and hand-off checks passed. Every stage database has the SHA-1 of runs `gated` (release 1.1) and `sat2` (release 1.2), the rebuilt views are byte for byte the committed views/saturation, and the recorded figures are run `sat2`'s (runs/signoff.rst). The goals are met (800 cells added against at most 900, 0 moved, 1,838 nets rerouted against at most 2,300), with setup +21.8 ps at SS, hold +5.1 ps at FF, clock-pin slew 37.7 ps and 63.2 mW. The first routed ECO, run `sat1`, had failed on the slew of clock pins that it hung on distant leaf nets (82.4 ps against 60 ps).
+**Release 1.2 is signed off.** Release 1.2 adds `SATURATED` (`IRQ_STATUS` bit 10, doc/interface.rst) as a functional ECO on release 1.1's final database: the RTL, model, generator and bench changes are patches in eco/saturation, and `make eco-saturation` copies the cones of the new and changed registers into a copy of release 1.1's final database and places, clocks, stitches and routes them with every other cell locked (runs/eco_saturation.rst). Run `release12`, the clean `make signoff --record` of release 1.2 from a clone with an empty build folder, run in parts at make-target boundaries and finished on 8f04b9b, gave **SIGNOFF PASS (29 checks passed; `lock` not applicable in the clone, and passing on the same files in this checkout)**, and the block's own and hand-off checks passed; release 1.1's configuration, signed off in the same folder afterwards, gave SIGNOFF PASS (28 checks, `lock` not applicable) with run `gated`'s figures. Every stage database has the SHA-1 of runs `gated` (release 1.1) and `sat2` (release 1.2), the rebuilt views are byte for byte the committed views/saturation, and the recorded figures are run `sat2`'s (runs/signoff.rst). The goals are met (800 cells added against at most 900, 0 moved, 1,838 nets rerouted against at most 2,300), with setup +21.8 ps at SS, hold +5.1 ps at FF, clock-pin slew 37.7 ps and 63.2 mW. The first routed ECO, run `sat1`, had failed on the slew of clock pins that it hung on distant leaf nets (82.4 ps against 60 ps).
 
 ## Releases
 
