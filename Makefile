@@ -5,8 +5,10 @@ SHELL := /bin/bash
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    := 8
-FLOW_VARIANT ?= base
-DESIGN_JSON  ?= design.json
+# Release 1.3: release 1.1's RTL with the patches of eco/saturation and eco/release13,
+# applied to a copy in build/eco/src (make eco-sources), laid out by a run of its own
+FLOW_VARIANT ?= release13
+DESIGN_JSON  ?= eco/design.json
 
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS   := $(WORK_HOME)/results/asap7/dewberry_gru/$(FLOW_VARIANT)
@@ -140,7 +142,7 @@ ci-units:
 	bash tests/unit/datapath/run.sh
 	bash tests/unit/io/run.sh
 
-ci-function: model-check ci-units
+ci-function: model-check ci-units eco-cases
 	signoff run signoff/dewberry_gru.toml --only lock,design,bench,mutants,coverage
 
 ci-layout: place
@@ -149,11 +151,9 @@ ci-layout: place
 ci:
 	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function ci-layout ci-eco
 
-# Release 1.2's patches must apply, and its bench and the unit bench of SATURATED in the
-# register file must pass on the patched RTL
+# The unit bench of SATURATED in the patched register file
 .PHONY: ci-eco eco-unit
-ci-eco: eco-cases eco-unit
-	signoff run signoff/dewberry_gru_saturation.toml --only lock,design,bench
+ci-eco: eco-unit
 
 eco-unit: eco-sources
 	bash eco/saturation/unit.sh
@@ -262,7 +262,7 @@ check-xprop:
 # SCAN_NETLIST names another netlist and SCAN_DB a database to write one from. SCAN_ARGS
 # passes options such as --length 5=1000, which expects the wrong length to see the check fail.
 SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
-RTL_SIM_DESIGN ?= design.json
+RTL_SIM_DESIGN ?= $(DESIGN_JSON)
 RTL_SIM_OUT    ?= build/checks/rtl_sim
 SCAN_OUT       ?= build/scan
 
@@ -273,47 +273,26 @@ check-scan:
 checks-after-place: check-vt check-utilization check-pins check-chain check-xprop
 
 # Sign-off
-# Every stage whose inputs changed is rebuilt down to the GDS, release 1.1 first and then
-# release 1.2's ECO on it. The sign-off command and each of the block's own checks then
-# run on release 1.2, each even when an earlier one failed, and the target fails if any
-# did. make signoff-1.1 signs off release 1.1 the same way.
+# Every stage whose inputs changed is rebuilt down to the GDS. The hand-off views are built
+# first, VIEWS_JOBS sessions side by side; a view that fails there is tried again by
+# signoff-command, which then fails with it. The sign-off command and each of the block's
+# own checks then run, each even when an earlier one failed, and the target fails if any did.
 BLOCK_CHECKS := check-xprop check-chain check-scan check-utilization check-vt check-clock check-pins
 
-.PHONY: signoff signoff-1.1 signoff-command block-checks signoff-eco eco-views eco-block-checks
+.PHONY: signoff signoff-command block-checks
 
-# The hand-off views are built first, VIEWS_JOBS sessions side by side; a view that fails
-# there is tried again by signoff-command, which then fails with it.
-signoff-1.1: final
+signoff: final
 	-$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-command block-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb
 
-# Release 1.2's checks read the ECO database, the patched RTL and views of their own.
-ECO_CHECK_VARS = CHECK_DB=$(ECO_REPAIR_DIR)/6_final.odb \
-	SCAN_NETLIST=$(ECO_REPAIR_DIR)/6_final.v SCAN_OUT=build/eco/scan \
-	RTL_SIM_DESIGN=eco/design.json RTL_SIM_OUT=build/eco/checks/rtl_sim \
-	VIEWS_DB=$(ECO_REPAIR_DIR)/6_final.odb VIEWS_GDS=$(ECO_REPAIR_DIR)/6_final.gds \
-	VIEWS_DIR=build/eco/views VIEWS_VARIANT=$(ECO_NAME)_views
-
-signoff: eco-saturation-final
-	-$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-eco eco-block-checks
-
-eco-views:
-	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views $(ECO_CHECK_VARS)
-
-signoff-eco: eco-views eco-cases
-	signoff run signoff/dewberry_gru_saturation.toml $(SIGNOFF_ARGS)
-
-eco-block-checks:
-	$(MAKE) --no-print-directory block-checks $(ECO_CHECK_VARS)
-
-signoff-command:
+signoff-command: eco-cases
 	signoff run signoff/dewberry_gru.toml $(SIGNOFF_ARGS)
 
 block-checks:
 	@failed=""; for check in $(BLOCK_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "block checks failed:$$failed"; exit 1; fi; echo "block checks: all passed"
+
 # Power by group and by unit on the workload
 # Reads the final database, the TT parasitics and the workload's pin activity that the
 # sign-off command's power check left in its folder, and writes each instance's power
@@ -359,13 +338,14 @@ deck-coverage: final
 
 include mk/handoff.mk
 
-# Release 1.2 sources
-# Release 1.1's RTL, model, generator and testbench stay as they are. The saturation
-# status is a set of patches in eco/saturation, applied in name order to a copy.
+# Release sources
+# Release 1.1's RTL, model, generator and testbench stay as they are. Release 1.2's
+# saturation status (eco/saturation) and release 1.3's changes (eco/release13) are patches,
+# applied in that order, each folder in name order, to a copy.
 # The copy is made again only when a patch or a source file is newer than it, so that a
 # run that reads it is never left without its files.
 ECO_SRC     := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/saturation/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/saturation/*.patch)) $(sort $(wildcard eco/release13/*.patch))
 ECO_COPIED  := $(shell find rtl tb model tests -type f 2>/dev/null)
 
 .PHONY: eco-sources eco-cases
@@ -386,92 +366,5 @@ $(ECO_SRC)/.generated: $(ECO_SRC)/.applied
 	@for file in tests/cases/*.hex; do cmp -s $$file $(ECO_SRC)/$$file || { echo "eco-cases: $$file changed"; exit 1; }; done
 	touch $@
 
-# Release 1.2 synthesis
-# The patched RTL goes through release 1.1's synthesis script unchanged, in a variant of
-# its own, so that the registers keep release 1.1's names.
-ECO_NAME      := saturation
-ECO_SYNTH     := build/eco/synth
-ECO_SRC_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
-ECO_ORFS       = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) \
-	FLOW_VARIANT=$(ECO_NAME) \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE)" \
-	VERILOG_FILES="$(abspath $(ECO_SRC_FILES))" \
-	VERILOG_INCLUDE_DIRS=""
-ECO_STAMPS    := $(WORK_HOME)/stamps/$(ECO_NAME)
-ECO_RESULTS_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_NAME)
-ECO_REPAIR     := $(ECO_NAME)_repair
-ECO_REPAIR_DIR := $(WORK_HOME)/results/asap7/dewberry_gru/$(ECO_REPAIR)
-
-$(ECO_STAMPS)/synth.md5: $(ECO_SRC)/.applied FORCE
-	@mkdir -p $(@D)
-	@md5sum $(ECO_SRC_FILES) $(SYNTH_SETTINGS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synth: inputs changed"; fi
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH)/1_2_yosys.v
-
-$(ECO_SYNTH)/1_2_yosys.v: $(ECO_STAMPS)/synth.md5
-	$(ECO_ORFS) clean_synth
-	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
-	mkdir -p $(ECO_SYNTH)
-	cp $(ECO_RESULTS_DIR)/1_2_yosys.v $(ECO_RESULTS_DIR)/1_synth.odb $(ECO_SYNTH)/
-
-# Release 1.2 ECO on release 1.1's final database
-# The cones of the new and changed registers are found by comparing the two synthesis
-# netlists, then copied into a copy of release 1.1's final database. The stage places,
-# clocks, stitches and routes them with every other cell locked (flow/scripts/saturation_eco.tcl).
-ECO_STAGE_INPUTS = flow/scripts/saturation_cones.py flow/scripts/saturation_flat.tcl flow/scripts/saturation_eco.tcl \
-	flow/settings/eco.mk
-
-$(ECO_STAMPS)/eco.md5: FORCE
-	@mkdir -p $(@D)
-	@md5sum $(ECO_STAGE_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
-
-.PHONY: eco-saturation eco-saturation-final
-eco-saturation: $(ECO_RESULTS_DIR)/5_route.odb
-eco-saturation-final: $(ECO_REPAIR_DIR)/6_final.gds
-
-$(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)/1_2_yosys.v $(ECO_STAMPS)/eco.md5
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS_DIR)/6_start.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS_DIR)/6_start.sdc
-	FLAT_DB=$(RESULTS)/1_synth.odb FLAT_NETLIST=$(ECO_SYNTH)/release_1_1_flat.v \
-	  openroad -no_splash -no_init -threads 1 -exit flow/scripts/saturation_flat.tcl > $(ECO_SYNTH)/flat_release_1_1.log
-	FLAT_DB=$(ECO_SYNTH)/1_synth.odb FLAT_NETLIST=$(ECO_SYNTH)/saturation_flat.v \
-	  openroad -no_splash -no_init -threads 1 -exit flow/scripts/saturation_flat.tcl > $(ECO_SYNTH)/flat_saturation.log
-	python3 flow/scripts/saturation_cones.py $(ECO_SYNTH)/release_1_1_flat.v $(ECO_SYNTH)/saturation_flat.v \
-	  $(ECO_RESULTS)/6_final.v $(ECO_RESULTS_DIR)/saturation_changes.tcl $(ECO_RESULTS_DIR)/saturation_count.txt
-	rm -f $(ECO_RESULTS_DIR)/5_route.odb $(ECO_RESULTS_DIR)/saturation_access_nets.txt $(ECO_RESULTS_DIR)/saturation_retry
-	attempt=1; until $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/saturation_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_saturation_$$attempt; do test -f $(ECO_RESULTS_DIR)/saturation_retry || exit 1; \
-	  attempt=$$((attempt + 1)); done
-
-# Timing repair of the ECO database
-# Release 1.1's ECO stage runs again, in a variant of its own, on the routed ECO database:
-# threshold-voltage swaps for setup, slew buffers, delay cells for hold and V1 conflicts,
-# to the margins of flow/settings/eco.mk, each routed incrementally.
-
-$(ECO_REPAIR_DIR)/5_route.odb: $(ECO_RESULTS_DIR)/5_route.odb $(STAMPS)/eco.md5
-	mkdir -p $(ECO_REPAIR_DIR)
-	cp $(ECO_RESULTS_DIR)/5_route.odb $(ECO_REPAIR_DIR)/5_route_in.odb
-	cp $(RESULTS)/2_floorplan.odb $(ECO_REPAIR_DIR)/2_floorplan.odb
-	cp $(ECO_RESULTS_DIR)/5_route.sdc $(ECO_REPAIR_DIR)/5_route_in.sdc
-	cp $(WORK_HOME)/reports/asap7/dewberry_gru/$(ECO_NAME)/5_4_saturation_route_drc.rpt $(ECO_REPAIR_DIR)/5_route_in_drc.rpt
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	rm -f $(ECO_REPAIR_DIR)/5_route.odb $(ECO_REPAIR_DIR)/5_5_eco_access_nets.txt $(ECO_REPAIR_DIR)/5_5_eco_retry $(ECO_REPAIR_DIR)/5_5_eco_swaps_only
-	attempt=1; until $(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_apply_$$attempt; do test -f $(ECO_REPAIR_DIR)/5_5_eco_retry || break; attempt=$$((attempt + 1)); done
-	test -f $(ECO_REPAIR_DIR)/5_route.odb
-
-$(ECO_REPAIR_DIR)/6_final.gds: $(ECO_REPAIR_DIR)/5_route.odb $(STAMPS)/final.md5
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_report
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO_REPAIR) do-gds
-
-# The ECO's edits alone, without routing, for a look at placement and hookups
-.PHONY: eco-saturation-edit
-eco-saturation-edit:
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/saturation_eco.tcl RUN_LOG_NAME_STEM=5_4_saturation_edit ECO_EDIT_ONLY=1
+# The synthesis of release 1.3 reads the patched copy
+$(STAMPS)/synth.md5: $(ECO_SRC)/.applied

@@ -1,13 +1,13 @@
 include = "signoff/dewberry_gru.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [vars]
-variant = "base_eco"
+variant = "release13_eco"
 
 [files]
-synth = "build/flow/results/asap7/dewberry_gru/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/dewberry_gru/release13/1_2_yosys.v"
 odb = "build/flow/results/asap7/dewberry_gru/$variant/6_final.odb"
 gds = "build/flow/results/asap7/dewberry_gru/$variant/6_final.gds"
 
@@ -43,9 +43,9 @@ from = ["scan_en", "test_mode"]
 reason = "test controls, held constant in every mode"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
-# Release 1.1: power at TT on the workload at least 10% below release 1.0.1's 96.0 mW
+# Power at TT on the workload, release 1.1's goal
 [[goal]]
 figure = "power_mw"
 max = 86.4
