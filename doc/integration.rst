@@ -36,7 +36,7 @@ The weight and stall pins of the west and east edges stand at identical offsets,
      - ``stall_in``
      - 208.720
 
-Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``gated``, and the testbench's chain checker in every cycle of every run, 8c2bcd0). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. The reset value of ``STALL_LEVEL`` (64 words) covers that round trip of 32 cycles with 32 cycles left for the source. The chain registers have no reset, so a reset of one engine never breaks its row.
+Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``gated``, and the testbench's chain checker in every cycle of every run, 8c2bcd0). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most ``STALL_LEVEL`` - 33 more words, which holds for a row of up to eight engines (Interface, Handshakes). At the reset value of 64 that is 31 words. The chain registers have no reset, so a reset of one engine never breaks its row.
 
 Clock arrival between neighbours
 --------------------------------

@@ -204,14 +204,16 @@ Handshakes
 
 Every valid/ready port follows the AXI4-Stream rule: a word moves in a cycle where valid and ready are both high, valid never waits for ready, and once valid is high the word and valid hold until the word moves. ``frame_in_ready`` may depend only on the engine's own state, never on ``frame_in_valid`` in the same cycle.
 
-The weight stream has no ready. A word moves in every cycle where ``weight_in_valid`` is high. ``weight_in_data`` and ``weight_in_first`` are ignored while ``weight_in_valid`` is low. The source must stop sending within the stall threshold (register ``STALL_LEVEL``) of the cycle in which ``stall_out`` of the first engine rises, counted in words.
+The weight stream has no ready. A word moves in every cycle where ``weight_in_valid`` is high. ``weight_in_data`` and ``weight_in_first`` are ignored while ``weight_in_valid`` is low. After the cycle in which ``stall_out`` of the first engine rises, the source may send at most ``STALL_LEVEL`` - 33 more words (none when ``STALL_LEVEL`` is 33 or less) until ``stall_out`` falls.
+
+Each engine raises its own stall when a write takes the free space of its 512-word weight buffer below ``STALL_LEVEL``, or below 33 words when ``STALL_LEVEL`` is lower, so ``STALL_LEVEL`` 0 to 33 act alike. The stall then still has 32 words to take at the eighth engine of a row: four for each engine between the source and this one, three inside the engine, and the word sent in the cycle in which ``stall_out`` rises. The free space is 512 less the words written into the buffer and not yet passed to the feeds, so the words that the buffer has read ahead count as held and the words in the feeds do not. A ``STALL_LEVEL`` above 512 holds the stall high.
 
 The pass-through registers of the weight chain have no reset. ``weight_out_*`` equals ``weight_in_*`` of two cycles before and ``stall_out`` equals ``stall_in`` of two cycles before ORed with the engine's own stall of two cycles before, in every cycle, also during and after either reset.
 
 Registers
 ---------
 
-The registers are 32 bits wide, at 12-bit byte addresses on the AXI4-Lite port. Address bits 1 and 0 are ignored. A field not listed reads 0 and ignores writes. A write with ``s_axi_wstrb`` other than ``1111`` changes nothing and answers SLVERR. An access to an address not in the table answers SLVERR, and a read of it returns 0. A write to a read-only register changes nothing and answers OKAY. All registers are in the core clock domain and return to their reset values on the core reset.
+The registers are 32 bits wide, at 12-bit byte addresses on the AXI4-Lite port. Address bits 1 and 0 are ignored. A field not listed reads 0 and ignores writes. A write with ``s_axi_wstrb`` other than ``1111`` changes nothing and answers SLVERR, also at a read-only register. An access to an address not in the table answers SLVERR, and a read of it returns 0. A write to a read-only register changes nothing and answers OKAY. All registers are in the core clock domain and return to their reset values on the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +242,7 @@ The registers are 32 bits wide, at 12-bit byte addresses on the AXI4-Lite port. 
      - ``STALL_LEVEL``
      - RW
      - 0x0000_0040
-     - [9:0] stall threshold in words. The engine's own stall is high while the free space in its weight buffer is below this level
+     - [9:0] stall threshold in words of free weight-buffer space, 33 at least, as given under Handshakes
    * - 0x010
      - ``GATE_R``
      - RW
@@ -275,7 +277,7 @@ The registers are 32 bits wide, at 12-bit byte addresses on the AXI4-Lite port. 
      - ``STATUS``
      - RO
      - 0
-     - [0] a step is running, [1] framed to the weight stream, [2] a size change is pending, [15:8] active rows of the last step that started, [23:16] queue valid per row
+     - [0] a step, active or idle, is running, [1] framed to the weight stream, [2] a size change is pending, [15:8] active rows of the last step that started (0 after an idle step), [23:16] queue valid per row
    * - 0x02C
      - ``STEP_COUNT``
      - RO
@@ -302,7 +304,7 @@ Gate and size registers
 Size changes
 ~~~~~~~~~~~~
 
-A write to ``SIZE`` that changes H or X sets the size-change-pending bit in ``STATUS``. While it is set, ``frame_in_ready`` stays low at every frame start, so no frame is loaded with the old sizes. The new sizes are applied, and the bit cleared, at the first step marker that arrives while the engine is empty: no active step in flight, no frame held, state-out idle and the gate unit idle. Idle steps and words in the weight buffer do not count, because they can only belong to idle steps, and the marker that applies the new sizes drops them. This also lets an engine that was reset while the stream runs take new sizes at its first marker, where it would otherwise find every marker misplaced under the reset sizes. A write of the sizes already in use changes nothing. The state memories are not resized, so the first frame after a size change must start every active row. H must be a multiple of 8 from 8 to 512 and X a multiple of 8 from 8 to 256; other values are taken as written and give undefined results.
+A write to ``SIZE`` that changes H or X sets the size-change-pending bit in ``STATUS`` from the next cycle. From the cycle after the write until the bit clears, ``frame_in_ready`` stays low at every frame start, so no frame is loaded with the old sizes. The new sizes are applied, and the bit cleared, at the first step marker that arrives while the engine is empty and the pass lengths of the new sizes are derived, which takes five cycles after the write. The engine is empty with no active step in flight, no frame held, state-out idle and the gate unit idle. Idle steps and words in the weight buffer do not count, because they can only belong to idle steps, and the marker that applies the new sizes drops them. If that marker cuts short an idle step, it also sets ``FRAMING``. This also lets an engine that was reset while the stream runs take new sizes at its first marker, where it would otherwise find every marker misplaced under the reset sizes. A write of the sizes in use sets no pending change and cancels one that is pending. The state memories are not resized, so the first frame after a size change must start every active row. H must be a multiple of 8 from 8 to 512 and X a multiple of 8 from 8 to 256; other values are taken as written and give undefined results.
 
 Saturation status
 ~~~~~~~~~~~~~~~~~
@@ -343,7 +345,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The step restarts at that marker with the same frame and the same old state, as given in the specification under Framing. Clips in the passes before the marker do not set ``SATURATED``.
    * - A core reset while an AXI access is accepted and not yet answered
      - The slave answers the access with SLVERR. A write may or may not have taken effect. An access counts as accepted once any of its channels (AW, W or AR) has been taken, and an address taken in the cycle in which the core reset begins is answered the same way.
-   * - A ``SIZE`` write and a frame header in the same or the next cycle
-     - The header may still be taken with the old sizes. That frame is used with the old sizes, and the new sizes apply once it has been consumed and the engine is empty.
+   * - A ``SIZE`` write and a frame header taken in the same cycle
+     - The header is taken with the old sizes. That frame is used with the old sizes, and the new sizes apply once it has been consumed and the engine is empty. A header still waiting when the write is answered is held until the new sizes apply.
+   * - A ``SIZE`` write and a step marker within five cycles of it
+     - The marker may be taken with the old sizes. The new sizes then apply at the next marker that finds the engine empty.
    * - A read address while a write response waits for ``s_axi_bready``
-     - The read may be served first. Responses on B and R are independent.
+     - The read is served without waiting for the write response. Responses on B and R are independent.

@@ -144,7 +144,7 @@ At H = X = 128 and C = 4 a step is 12,544 words.
 Weight chain
 ~~~~~~~~~~~~
 
-Each engine drives ``weight_out_*`` exactly two cycles after ``weight_in_*`` and ``stall_out`` exactly two cycles after ``stall_in``, ORed with its own stall. These registers have no reset, so a reset of one engine never breaks its row. The chain latency is the same in every instance. The engine's own stall is high while the free space of its 512-word weight buffer is below ``STALL_LEVEL``. The reset value, 64 words, covers the round trip to the eighth engine of a row (two cycles of stall and two of data per engine, 32 cycles) with 32 cycles for the source's turnaround and the watermark.
+Each engine drives ``weight_out_*`` exactly two cycles after ``weight_in_*`` and ``stall_out`` exactly two cycles after ``stall_in``, ORed with its own stall. These registers have no reset, so a reset of one engine never breaks its row. The chain latency is the same in every instance. The engine's own stall rises when a write takes the free space of its 512-word weight buffer below ``STALL_LEVEL``, or below 33 words at a lower level. The free space counts the words that the buffer has read ahead as held and the words in the feeds as gone. When the stall rises at the eighth engine of a row, 32 words can still arrive: 28 in the round trip through the seven engines in front of it (two cycles of data and two of stall each), three in its own west, own-stall and ``stall_out`` registers, and the one that the source sends in the cycle in which ``stall_out`` of the first engine rises. The source may therefore send ``STALL_LEVEL`` - 33 more words after that cycle (Interface, Handshakes). At the reset value of 64 that leaves it 31 words for its turnaround.
 
 Framing
 ~~~~~~~
@@ -163,7 +163,7 @@ The engine counts the words of each step by the sizes in use (``SIZE_ACTIVE``) a
    * - marker before W words (misplaced)
      - ``FRAMING`` set; the unfinished step restarts at this marker
 
-A restarted step uses the same frame, the same old state, the same row counts and the gate settings copied at its first start. Its weight words before the misplaced marker are discarded, together with any partial results, and nothing of it reaches state-out, the counters or ``SATURATED``. Words are counted while the engine is idle too, so an idle engine keeps its framing.
+A restarted step uses the same frame, the same old state, the same row counts and the gate settings copied at its first start. Its weight words before the misplaced marker are discarded, together with any partial results, and nothing of it reaches state-out, the counters or ``SATURATED``. Words are counted while the engine is idle too, so an idle engine keeps its framing. An idle step restarts idle; a frame accepted meanwhile goes to the next step.
 
 Frame in
 --------
@@ -180,7 +180,7 @@ After every step with at least one active row, the engine sends its new state as
 Scheduler
 ---------
 
-A step starts when the engine reaches its first weight word and the previous step has issued all its passes. If a frame header has been accepted that no step has taken yet, the step takes that frame (and waits for its last word) and is an active step. Otherwise it is an idle step: it reads and drops its weight words at the stream's pace, reads and writes no state, and waits for neither frames nor state-out, so an idle engine never holds its row. A frame whose ``ACTIVE`` is zero is the header alone and also gives an idle step, with no state-out and no change to the counts.
+A step starts when the engine reaches its first weight word and the previous step has issued all its passes. If a frame header has been accepted that no step has taken yet, the step takes that frame (and waits for its last word) and is an active step. Otherwise it is an idle step: it reads and drops its weight words at up to one a cycle, also those still buffered when the stream stops, reads and writes no state, and waits for neither frames nor state-out, so an idle engine never holds its row. A frame whose ``ACTIVE`` is zero is the header alone and also gives an idle step, with no state-out and no change to the counts.
 
 Active steps read the state buffer that the previous active step wrote and write the other one. Three interlocks hold the feeds, by bubbles:
 
@@ -191,7 +191,7 @@ Active steps read the state buffer that the previous active step wrote and write
 Utterance counts
 ~~~~~~~~~~~~~~~~
 
-Software queues the length in steps of each row's next utterance in ``QUEUE``\ *s*. When an active step ends (its last state word is written), the engine updates each of its active rows. A row in ``START`` takes the queued length L and clears the queue's valid bit; if the queue was empty it sets ``QUEUE_EMPTY`` and takes L = 0. Its remaining count becomes ``L - 1`` modulo 2\ :sup:`16`. A row not in ``START`` decrements its remaining count modulo 2\ :sup:`16`. A row whose count becomes 0 has ended its utterance and sets ``END``\ *s*, which raises ``irq`` when enabled. In the same cycle the step sets ``SATURATED`` if it clipped a requantized sum of one of its active rows (release 1.2), also when it sets no ``END`` bit. The frame DMA then starts the row's next utterance with a ``START`` bit. A length of 0 counts as 65,536 steps.
+Software queues the length in steps of each row's next utterance in ``QUEUE``\ *s*. When an active step ends (its last state word is written), the engine updates each of its active rows. A row in ``START`` takes the queued length L and clears the queue's valid bit; if the queue was empty it sets ``QUEUE_EMPTY`` and takes L = 0. Its remaining count becomes ``L - 1`` modulo 2\ :sup:`16`. A row not in ``START`` decrements its remaining count modulo 2\ :sup:`16`. A row whose count becomes 0 has ended its utterance and sets ``END``\ *s*, which raises ``irq`` when enabled. The step sets ``SATURATED`` if it clipped a requantized sum of one of its active rows (release 1.2), also when it sets no ``END`` bit. All these updates and the count in ``STEP_COUNT`` take effect in one cycle, so a register read returns either none of them or all of them. The frame DMA then starts the row's next utterance with a ``START`` bit. A length of 0 counts as 65,536 steps.
 
 Clocks, resets and modes
 ------------------------
