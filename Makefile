@@ -151,12 +151,16 @@ ci-layout: place
 ci:
 	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function ci-layout ci-eco
 
-# The unit bench of SATURATED in the patched register file
-.PHONY: ci-eco eco-unit
-ci-eco: eco-unit
+# The unit bench of SATURATED in the patched register file, and the row of eight engines
+# that must keep every weight word at the stall rule, where release 1.2 must lose some
+.PHONY: ci-eco eco-unit eco-stall-row
+ci-eco: eco-unit eco-stall-row
 
 eco-unit: eco-sources
 	bash eco/saturation/unit.sh
+
+eco-stall-row: eco-sources
+	bash eco/release13/stall_row.sh
 
 # Clock tree, routing, ECO and the final database
 # Each stage restarts when its own inputs change. The ECO stage reads the routed database

@@ -18,7 +18,7 @@ if [ $# -lt 5 ]; then
 fi
 out=$1 from=$2 jobs=$3 runs=$4
 shift 4
-results=build/flow/results/asap7/dewberry_gru/base_eco
+results=build/flow/results/asap7/dewberry_gru/release13_eco
 lef=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lef
 for file in "$results/6_final.gds" "$results/6_final.def" "$from/report.json" \
     "$lef/fakeram_256x128.lef" "$lef/fakeram_256x64.lef"; do
