@@ -153,14 +153,18 @@ ci:
 
 # The unit bench of SATURATED in the patched register file, and the row of eight engines
 # that must keep every weight word at the stall rule, where release 1.2 must lose some
-.PHONY: ci-eco eco-unit eco-stall-row
-ci-eco: eco-unit eco-stall-row
+.PHONY: ci-eco eco-unit eco-stall-row eco-release12-runs
+ci-eco: eco-unit eco-stall-row eco-release12-runs
 
 eco-unit: eco-sources
 	bash eco/saturation/unit.sh
 
 eco-stall-row: eco-sources
 	bash eco/release13/stall_row.sh
+
+# The bench runs sizeblock and stepend must fail on release 1.2's RTL and pass on release 1.3's
+eco-release12-runs: eco-cases
+	bash eco/release13/release12.sh
 
 # Clock tree, routing, ECO and the final database
 # Each stage restarts when its own inputs change. The ECO stage reads the routed database

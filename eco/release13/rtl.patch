@@ -1,6 +1,6 @@
 diff -ru base/rtl/dewberry_gru.sv new/rtl/dewberry_gru.sv
 --- base/rtl/dewberry_gru.sv	2026-12-26 19:35:15.995836903 +0000
-+++ new/rtl/dewberry_gru.sv	2026-12-26 19:35:44.460425874 +0000
++++ new/rtl/dewberry_gru.sv	2026-12-26 20:27:32.801981846 +0000
 @@ -67,6 +67,7 @@
    logic [9:0]  active_hidden;
    logic [8:0]  active_input;
@@ -9,7 +9,15 @@ diff -ru base/rtl/dewberry_gru.sv new/rtl/dewberry_gru.sv
    logic [9:0]  weight_words_long;
    logic [9:0]  weight_words_input;
    logic [9:0]  weight_words_hidden;
-@@ -364,6 +365,7 @@
+@@ -275,6 +276,7 @@
+     .own_stall           (own_stall),
+     .size_hidden         (size_hidden),
+     .size_input          (size_input),
++    .size_write          (size_write),
+     .framing_error       (framing_error),
+     .framed              (framed),
+     .active_hidden       (active_hidden),
+@@ -364,6 +366,7 @@
      .active_hidden     (active_hidden),
      .active_input      (active_input),
      .size_pending      (size_pending),
@@ -17,7 +25,7 @@ diff -ru base/rtl/dewberry_gru.sv new/rtl/dewberry_gru.sv
      .step_running      (step_running),
      .framed            (framed),
      .last_active       (last_active),
-@@ -380,6 +382,7 @@
+@@ -380,6 +383,7 @@
      .frame_in_ready    (frame_in_ready),
      .input_size        (active_input),
      .size_pending      (size_pending),
@@ -139,8 +147,24 @@ diff -ru base/rtl/gru_sequencer.sv new/rtl/gru_sequencer.sv
    assign step_running = (gen_state != GEN_IDLE) | column_busy | (started_count != ended_count);
 diff -ru base/rtl/gru_weight_buffer.sv new/rtl/gru_weight_buffer.sv
 --- base/rtl/gru_weight_buffer.sv	2026-12-26 19:35:15.995473402 +0000
-+++ new/rtl/gru_weight_buffer.sv	2026-12-26 19:37:18.335784544 +0000
-@@ -139,11 +139,25 @@
++++ new/rtl/gru_weight_buffer.sv	2026-12-26 20:27:32.801486428 +0000
+@@ -17,6 +17,7 @@
+ 
+   input  logic [9:0]  size_hidden,
+   input  logic [8:0]  size_input,
++  input  logic        size_write,
+   output logic        framing_error,
+   output logic        framed,
+   output logic [9:0]  active_hidden,
+@@ -86,6 +87,7 @@
+     .engine_empty        (engine_empty),
+     .size_hidden         (size_hidden),
+     .size_input          (size_input),
++    .size_write          (size_write),
+     .accept              (accept),
+     .step_begin          (step_begin),
+     .restart             (step_restart),
+@@ -139,11 +141,25 @@
    end
  
    // Own stall from the free space
@@ -169,28 +193,60 @@ diff -ru base/rtl/gru_weight_buffer.sv new/rtl/gru_weight_buffer.sv
    // Refetch after a misplaced marker, and restart the consumer if it is inside the step.
 diff -ru base/rtl/gru_weight_framer.sv new/rtl/gru_weight_framer.sv
 --- base/rtl/gru_weight_framer.sv	2026-12-26 19:35:15.995572568 +0000
-+++ new/rtl/gru_weight_framer.sv	2026-12-26 19:35:32.555568327 +0000
-@@ -105,15 +105,16 @@
++++ new/rtl/gru_weight_framer.sv	2026-12-26 20:27:32.800558531 +0000
+@@ -12,6 +12,7 @@
+ 
+   input  logic [9:0] size_hidden,
+   input  logic [8:0] size_input,
++  input  logic       size_write,
+ 
+   output logic       accept,
+   output logic       step_begin,
+@@ -105,15 +106,44 @@
      derived_last_hidden <= 10'((product_hidden + 13'd7) >> 3) + 10'(BIAS_WORDS - 1);
    end
  
--  always_ff @(posedge clk) begin
--    if (reset)
--      size_pending <= 1'b0;
--    else
--      size_pending <= (derived_hidden != active_hidden) | (derived_input != active_input);
--  end
-+  // A change is pending from the first cycle in which the SIZE register differs from the
-+  // sizes in use. The derived lengths follow four cycles later, and the new sizes are not
-+  // applied before they are ready, so a marker in those cycles is taken with the old sizes.
-+  logic derived_ready;
++  // Track a size change from the SIZE register
++  // The comparison is registered to keep it off the marker path, and the write strobe
++  // covers the cycle in between, so the change shows from the cycle after the write.
++  // The derived lengths are ready four cycles after a write, and no marker applies
++  // the new sizes before then.
++  logic       size_changed;
++  logic       size_written;
++  logic [2:0] derive_wait;
++  logic       derived_ready;
 +
-+  assign size_pending = (size_hidden != active_hidden) | (size_input != active_input);
-+  assign derived_ready = (derived_hidden == size_hidden) & (derived_input == size_input);
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      size_changed <= 1'b0;
++      size_written <= 1'b0;
++    end else begin
++      size_changed <= ~apply_size & ((size_hidden != active_hidden) | (size_input != active_input));
++      size_written <= size_write;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset || size_write)
++      derive_wait <= 3'd4;
++    else if (derive_wait != 3'd0)
++      derive_wait <= derive_wait - 3'd1;
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset)
+-      size_pending <= 1'b0;
++      derived_ready <= 1'b0;
+     else
+-      size_pending <= (derived_hidden != active_hidden) | (derived_input != active_input);
++      derived_ready <= ~size_write & (derive_wait <= 3'd1);
+   end
  
++  assign size_pending = size_changed | size_written;
++
    // Apply new sizes at a marker that finds the engine empty
 -  assign apply_size = word_valid & word_first & engine_empty & size_pending & ~reset;
-+  assign apply_size = word_valid & word_first & engine_empty & size_pending & derived_ready & ~reset;
++  assign apply_size = word_valid & word_first & engine_empty & size_changed & derived_ready & ~reset;
  
    always_ff @(posedge clk) begin
      if (reset) begin
