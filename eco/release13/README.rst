@@ -1,7 +1,7 @@
 Release 1.3 testbench
 =====================
 
-Release 1.3 changes the RTL of release 1.2 in ``rtl.patch``. Frame headers are blocked from the cycle after the core writes ``SIZE``, and a step sets ``END`` and ``SATURATED`` in the cycle in which it updates the counts, the queues, ``QUEUE_EMPTY`` and ``STEP_COUNT``. Two more patches in this folder check both changes at the ports. ``generator.patch`` adds the case ``stepend``, and ``tb.patch`` adds the runs ``sizeblock`` and ``stepend``. ``make eco-sources`` applies them after the patches of release 1.2, and ``make eco-cases`` writes the new case into ``build/eco/src/tests/cases``.
+Release 1.3 changes the RTL of release 1.2 in ``rtl.patch``. The own stall rises at 33 free words at the least, so that a row of eight engines keeps every weight word when the source keeps the stall rule (Interface, Handshakes). Frame headers are blocked from the cycle after the core writes ``SIZE``, and a step sets ``END`` and ``SATURATED`` in the cycle in which it updates the counts, the queues, ``QUEUE_EMPTY`` and ``STEP_COUNT``. Two more patches in this folder check both changes at the ports. ``generator.patch`` adds the case ``stepend``, and ``tb.patch`` adds the runs ``sizeblock`` and ``stepend``. ``make eco-sources`` applies them after the patches of release 1.2, and ``make eco-cases`` writes the new case into ``build/eco/src/tests/cases``.
 
 Sign-off takes twelve runs at most, and release 1.2 already has twelve. The run ``sizechange`` therefore goes on with ``sizeblock`` after its own case, and ``saturation`` goes on with ``stepend``. You can run either alone with ``+test=sizeblock`` or ``+test=stepend``.
 
@@ -63,6 +63,27 @@ The times are for Verilator on the patched RTL at C = 4, as sign-off builds it.
      - 1.4 s
 
 All twelve runs take 22.0 s of simulation, against 20.8 s before these two were added.
+
+Row of eight engines
+--------------------
+
+``tb_stall_row.sv`` chains eight engines as in a row of the chip, with ``stall_in`` of the last tied low and a weight source at the west end that sends a word every cycle. After the cycle in which ``stall_out`` of the first engine rises, the source sends exactly ``STALL_LEVEL`` - 33 more words (none at 33 or less) and then waits for ``stall_out`` to fall, so it sits at the limit of the rule. Each blocked engine is given frame 0 of ``small`` (H = X = 8) without its last word, so that it takes weights and consumes none until the bench sends that word. Each level runs twice, with all eight engines blocked and with the eighth alone, which is the case that the 32 words of the floor are for. Level 33 is also run with the block starting at each position of the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Buffer assertion (Verilator ``--assert``)
+     - a word is written into a full weight buffer
+   * - State words
+     - a state word of any engine differs from the case file, over six frames, so that a word lost in the full buffer shows in a later step
+   * - Registers
+     - ``IRQ_STATUS``, ``STATUS``, ``STEP_COUNT``, ``SIZE_ACTIVE`` or a ``REMAINING`` register of any engine differs after the last frame
+   * - Source
+     - the source sends more or fewer words after the rise than the rule gives, or ``stall_out`` never rises
+
+``make eco-stall-row`` (part of ``make ci``) runs ``stall_row.sh``. It builds the bench on release 1.3's copy and on a copy of release 1.2's RTL, sweeps ``STALL_LEVEL`` over 0, 1, 2, 3, 16, 32, 33, 34, 35, 64, 100, 256 and 479 on both, feeds the bench ten bad inputs, and ends with ``PASS`` only if release 1.3 passes every level, every bad input is rejected, and release 1.2 loses words. Release 1.2 loses its first word in the first engine at levels 0 to 3 and in the eighth at 16 and 32. On release 1.3 the eighth engine ends with no free word at every level, so the rule has no word to spare. The script takes about 140 s, most of it in the two builds.
 
 Release 1.2
 -----------
