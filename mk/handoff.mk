@@ -31,7 +31,7 @@ VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_NAME)_$(
 VIEWS_ABSTRACT := $(VIEWS_OUT)/$(VIEWS_NAME).lef $(VIEWS_OUT)/$(VIEWS_NAME).v $(VIEWS_OUT)/$(VIEWS_NAME)_pins.txt
 VIEWS_SDC := $(VIEWS_OUT)/$(VIEWS_NAME)_func.sdc $(VIEWS_OUT)/$(VIEWS_NAME)_shift.sdc
 
-.PHONY: views views-commit check-model check-pair check-handoff
+.PHONY: views views-commit check-model check-pair check-crossing check-handoff
 
 views: $(VIEWS_LIBERTY) $(VIEWS_ABSTRACT) $(VIEWS_SDC) $(VIEWS_OUT)/$(VIEWS_NAME).gds
 
@@ -71,6 +71,18 @@ check-model: $(VIEWS_LIBERTY)
 	done; \
 	if [ -n "$$failed" ]; then echo "check-model failed at:$$failed"; exit 1; fi; echo "check-model: all corners passed"
 
+# Clock crossing
+# Worst slack of the paths between clk and axi_clk at each corner, and the offset that
+# the chip may leave between the two clock pins each way, confirmed on the timer.
+# CROSSING_SHIFT (ps) moves both offsets before they are confirmed, to see the check fail.
+check-crossing: $(VIEWS_LIBERTY)
+	@failed=""; for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in ss) name=slow;; tt) name=typical;; ff) name=fast;; esac; \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/report_crossing.tcl RUN_LOG_NAME_STEM=crossing_$$corner \
+	    VIEWS_CORNER=$$name VIEWS_PARASITICS=$(VIEWS_PARASITICS) CROSSING_SHIFT="$(CROSSING_SHIFT)" || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-crossing failed at:$$failed"; exit 1; fi; echo "check-crossing: all corners passed"
+
 # Pair check
 # It needs no database and runs in sta. PAIR_CLOCK_OFFSET (ps) replaces the assumed
 # clock arrival difference between the two engines, to see the check fail.
@@ -84,7 +96,7 @@ check-pair: $(VIEWS_OUT)/$(VIEWS_NAME)_ss.lib $(VIEWS_OUT)/$(VIEWS_NAME)_ff.lib 
 
 # Hand-off checks
 # Each runs even when an earlier one failed, and the target fails if any did.
-HANDOFF_CHECKS := check-pins check-chain check-model check-pair
+HANDOFF_CHECKS := check-pins check-chain check-model check-pair check-crossing
 
 check-handoff:
 	@failed=""; for check in $(HANDOFF_CHECKS); do \

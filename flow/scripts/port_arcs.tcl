@@ -26,7 +26,7 @@ proc port_base {name} {
   return [list $name ""]
 }
 
-# Inputs other than the clocks, and those of them with a timed path
+# Inputs other than the clocks
 proc data_inputs {} {
   set ports {}
   foreach port [all_inputs] {
@@ -37,17 +37,26 @@ proc data_inputs {} {
   return $ports
 }
 
+# Inputs with a timed path against the clock that the ports are referred to
+# The paths between the clocks are false for the arcs, so each clock has its own list:
+# an input that reaches only axi_clk registers has no path while the ports are referred
+# to clk. The list of each clock is found once.
 proc read_inputs {} {
-  if {![info exists ::read_inputs]} {
-    set ::read_inputs {}
+  if {![info exists ::port_reference]} {
+    error "read_inputs needs the ports referred to a clock (constrain_ports_to)"
+  }
+  if {![dict exists $::read_inputs $::port_reference]} {
+    set ports {}
     foreach port [data_inputs] {
       if {[llength [find_timing_paths -from $port -path_delay min_max]]} {
-        lappend ::read_inputs $port
+        lappend ports $port
       }
     }
+    dict set ::read_inputs $::port_reference $ports
   }
-  return $::read_inputs
+  return [dict get $::read_inputs $::port_reference]
 }
+set ::read_inputs {}
 
 proc clock_ports {} {
   return [get_ports $::port_clocks]
@@ -70,6 +79,7 @@ proc prepare_port_arcs {} {
 
 # Refer every port delay to one clock
 proc constrain_ports_to {clock} {
+  set ::port_reference $clock
   set_input_delay 0 -clock [get_clocks $clock] [data_inputs]
   set_output_delay 0 -clock [get_clocks $clock] [all_outputs]
 }

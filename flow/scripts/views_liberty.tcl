@@ -17,10 +17,17 @@ proc table_rows {rows} {
   return [join [lmap row $rows {format "\"%s\"" [format_list $row]}] ", \\\n          "]
 }
 
+# Time of a clock's falling edge in its waveform, in the user's time unit
+proc clock_fall_time {clock} {
+  set object [get_clocks $clock]
+  set waveform [$object waveform]
+  return [expr {[lindex $waveform 1] / [$object period] * [get_property $object period]}]
+}
+
 # Mean clock latency at the sinks of one clock
-# Sinks are the register and SRAM clock pins. Clock gates are inner nodes of the tree.
-# Pins are summed in name order, since all_registers returns them in an order that can
-# change from run to run.
+# Sinks are the register and SRAM clock pins, which all_registers gives. Clock gates are
+# inner nodes of the tree. Pins are summed in name order, since all_registers returns
+# them in an order that can change from run to run.
 proc clock_insertion {clock} {
   set named {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -30,23 +37,20 @@ proc clock_insertion {clock} {
     }
   }
   set pins [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
-  if {$clock eq "clk"} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        lappend pins [get_pins [$inst getName]/clk]
-      }
-    }
-  }
   if {[llength $pins] == 0} {
     utl::error FLW 904 "clock $clock reaches no sink"
   }
+  # A falling arrival counts from the clock's falling edge, so the edge's time in the
+  # waveform is taken off to leave the tree's fall latency.
+  set fall_edge [clock_fall_time $clock]
   set result {}
-  foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+  foreach {property edge} [list arrival_min_rise 0.0 arrival_max_rise 0.0 \
+                             arrival_min_fall $fall_edge arrival_max_fall $fall_edge] {
     set sum 0.0
     foreach pin $pins {
       set sum [expr {$sum + [get_property $pin $property]}]
     }
-    dict set result $property [expr {$sum / [llength $pins]}]
+    dict set result $property [expr {$sum / [llength $pins] - $edge}]
   }
   dict set result sinks [llength $pins]
   return $result
