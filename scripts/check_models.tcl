@@ -6,16 +6,6 @@
 # port drivers and loads and with the top's derates. The model role reports every arc
 # that the model gives; the block role finds from the netlist which arcs the block needs,
 # measures them and compares the two.
-#
-# Arcs that the block needs, found from its netlist and not from the model writer:
-#   an input that reaches a register, SRAM or clock gate clocked by a clock needs setup
-#   and hold arcs, rise and fall, against that clock (the reset ports setup only, as their
-#   hold is false in the constraints);
-#   an output needs clock-to-output arcs, late and early, rise and fall, against each
-#   clock whose registers launch it;
-#   each clock pin needs min and max clock-tree-path arcs, rise and fall, equal to the
-#   mean insertion measured at the clock's sinks at each clock slew of the model's table.
-# An input that reaches no register fails unless it is named in unread_inputs below.
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/scripts/port_arcs.tcl
 set role [expr {[info exists ::env(CHECK_ROLE)] ? $::env(CHECK_ROLE) : "block"}]
@@ -335,7 +325,11 @@ proc instance_clocks {pin} {
 }
 set instance_clocks {}
 
-# Arcs that the block needs: {port {clock {kinds}}}
+# Find the arcs that the block needs: {port {clock {kinds}}}
+# They come from the netlist, not from the model writer. An input needs setup and hold
+# arcs against the clock of every register, SRAM or clock gate that it reaches (the reset
+# ports setup only, as their hold is false in the constraints), and an output needs its
+# clock-to-output arcs against every clock that launches it.
 set needed {}
 set unread {}
 set constant {}

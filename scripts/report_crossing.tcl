@@ -1,13 +1,5 @@
 # Clock crossing report
 
-# Run in the flow's environment for one corner (make crossing). It times VIEWS_DB with
-# its parasitics and the constraints of mode func, and reports the worst setup and hold
-# slack of the paths from clk to axi_clk and from axi_clk to clk. An offset between the
-# two clock pins moves these slacks: with axi_clk late by d, the paths into axi_clk gain
-# d of setup and lose d of hold, and the paths into clk lose d of setup and gain d of
-# hold. The offset permitted each way is the smaller slack that it takes from, and the
-# report confirms it by timing the block with that offset, and 1 ps more, as source
-# latency on axi_clk.
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/scripts/views_load.tcl
 set corner $::env(VIEWS_CORNER)
@@ -59,11 +51,14 @@ foreach value $slacks {
 }
 puts [format "  clk to axi_clk: setup %.1f ps, hold %.1f ps" $into_axi_setup $into_axi_hold]
 puts [format "  axi_clk to clk: setup %.1f ps, hold %.1f ps" $into_clk_setup $into_clk_hold]
+# Find the offset permitted each way
+# With axi_clk late by d at its pin, the paths into axi_clk gain d of setup and lose d of
+# hold, and the paths into clk lose d of setup and gain d of hold.
 set late [expr {min($into_axi_hold, $into_clk_setup)}]
 set early [expr {min($into_axi_setup, $into_clk_hold)}]
 puts [format "  permitted offset: axi_clk up to %.1f ps later than clk, up to %.1f ps earlier" $late $early]
 
-# Confirm each offset on the timer
+# Confirm each offset, and 1 ps more, as source latency on axi_clk
 # CROSSING_SHIFT (ps) is added to both offsets before they are confirmed, to see the
 # check fail.
 set error 0.0
