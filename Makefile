@@ -354,7 +354,8 @@ include mk/handoff.mk
 # run that reads it is never left without its files.
 ECO_SRC     := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/saturation/*.patch)) $(sort $(wildcard eco/release13/*.patch))
-ECO_COPIED  := $(shell find rtl tb model tests -type f 2>/dev/null)
+# Python's byte-code caches are left out, since every run of the model writes them
+ECO_COPIED  := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null)
 
 .PHONY: eco-sources eco-cases
 eco-sources: $(ECO_SRC)/.applied
