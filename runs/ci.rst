@@ -221,6 +221,10 @@ A rehearsal on a clean clone of d7e2369 (``make eco-sources`` and ``eco-cases`` 
 
 A rehearsal on a clean clone of a3e6b9c (run ``sat2``'s records and the unit bench of ``SATURATED``), the same way, passed in 22 minutes 31 seconds (exit status 0), ending ``ci: make ci passed in 22 min 31 s``; it ran beside the first eight minutes of run ``release12``'s detailed route, which was then held until the rehearsal ended (runs/signoff.rst).
 
+Release 1.3 moves ``make ci`` to release 1.3's sources: the function checks run on the patched copy, and ``ci-eco`` runs ``make eco-unit``, the row of eight engines at the stall rule (``make eco-stall-row``, about 140 s) and the runs ``sizeblock`` and ``stepend`` on the RTL of releases 1.2 and 1.3 (``make eco-release12-runs``, about 2.5 minutes).
+
+A rehearsal on a clean clone of b318411, with an empty HOME and a copy of the shared folder beside it, failed after 2 minutes 12 seconds: the case generator in the patched copy stopped with ``ModuleNotFoundError: No module named 'casefiles'``. The model's self-test had written Python's byte-code cache into model/, which the copy's target listed among its sources, so the sub-make of ``eco-stall-row`` copied the sources again while the cases were generated from them. 1ac1477 leaves the caches out of that list. A rehearsal on a clean clone of 1ac1477, the same way, beside run ``release13``'s placement, clock tree and global route, passed in 20 minutes 23 seconds (exit status 0), ending ``ci: make ci passed in 20 min 23 s``.
+
 Not checked
 -----------
 
