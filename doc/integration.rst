@@ -3,12 +3,12 @@ Integration
 
 ``dewberry_gru`` is hardened as an L-shaped macro of 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um at its south-east corner, where the frame DMA sits. The chip places 32 engines in four rows of eight. The engines of a row abut, so that the weight stream and the stall pass from pin to pin with no wire of the chip's own. This page tells you how to place and connect the engines, and which view serves which step. The ports and registers are given on the Interface page.
 
-Unless a figure names another run, it comes from the views that ``make views`` wrote from the final database of run ``gated``, release 1.1 (RTL of e11eb72, scripts of 12fae1b, views committed in a9489d9), with extracted parasitics. The LEF and the pin order are the same files as release 1.0.1's, so the engine's outline, pins and straps are unchanged.
+Unless a figure names another run, it comes from the views that ``make views`` wrote from the final database of run ``release13``, release 1.3 (views committed in c397cf4), with extracted parasitics. The LEF and the pin order are the same files as those of releases 1.0.1 to 1.2, so the engine's outline, pins and straps are unchanged.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds ``SATURATED``, bit 10 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (Interface, Saturation status), as an ECO on release 1.1's final database. For the chip nothing else changes at the ports: ``irq`` can now also rise at the end of a step that clipped a requantized sum, when bit 10 is enabled, and software that writes all ones to ``IRQ_STATUS`` to clear it also clears bit 10. The ECO moved no cell of release 1.1 and kept its ports, pins, outline and clock tree, so the LEF and the pin order of release 1.2 are release 1.1's files byte for byte. The Liberty models and the constraints are rebuilt from the ECO database and committed under views/saturation/. ``make eco-views`` writes the full set (GDS, LEF, Liberty, netlist, SPEF, SDC and pin order) to build/eco/views. The figures below for release 1.1 hold for release 1.2 unless this section gives others. Release 1.2's own, from its sign-off run ``sat2`` (runs/eco_saturation.rst): setup +21.8 ps at SS, hold +5.1 ps at FF where release 1.1 has +6.1 ps, the pair check's hold +26.0 ps at FF as in release 1.1, the Liberty models within 0.26 ps of the block, and 63.2 mW at TT on the workload.
+Release 1.3 is a new layout of the engine with three changes at the ports. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most ``STALL_LEVEL`` - 33 more words (Placing a row). From the cycle after the core writes ``SIZE``, ``frame_in_ready`` stays low at every frame start until the new sizes are applied, so a frame header that the DMA presents after the write's response is never taken with the old sizes. A step end updates every register that it changes in one cycle, so a read sees all of it or none of it. The Liberty models of release 1.3 also carry arcs that those of releases 1.1 and 1.2 lacked or gave wrong: setup and hold arcs on the AXI4-Lite inputs, ``axi_rst_n`` and ``scan_in[15:14]`` against ``axi_clk``, and the clock pins' fall latency, which the older models gave half a period too late. A chip that was timed or clocked with the older models must be timed and balanced again.
 
 Placing a row
 -------------
@@ -36,7 +36,7 @@ The weight and stall pins of the west and east edges stand at identical offsets,
      - ``stall_in``
      - 208.720
 
-Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``gated``, and the testbench's chain checker in every cycle of every run, 8c2bcd0). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most ``STALL_LEVEL`` - 33 more words, which holds for a row of up to eight engines (Interface, Handshakes). At the reset value of 64 that is 31 words. The chain registers have no reset, so a reset of one engine never breaks its row.
+Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``release13``, and the testbench's chain checker in every cycle of every run). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most ``STALL_LEVEL`` - 33 more words, which holds for a row of up to eight engines (Interface, Handshakes). At the reset value of 64 that is 31 words. The chain registers have no reset, so a reset of one engine never breaks its row.
 
 Clock arrival between neighbours
 --------------------------------
@@ -45,7 +45,7 @@ The chain ports are registered at their pins, so a chain hop is one register-to-
 
 The registers of a hop may lie as far apart in clock arrival as the skew limit of 80 ps allows within one tree. The two engines' own trees take 5% of up to 350 ps of insertion early on one side and late on the other, 35 ps, and the models carry that in their arcs. The remaining 45 ps may lie between the ``clk`` pins of two neighbours, either way round. Your tree must deliver ``clk`` to neighbouring engines within 45 ps of each other.
 
-.. list-table:: Pair check at 45 ps between the clock pins (run ``gated``)
+.. list-table:: Pair check at 45 ps between the clock pins (run ``release13``)
    :header-rows: 1
 
    * - Check
@@ -54,18 +54,18 @@ The registers of a hop may lie as far apart in clock arrival as the skew limit o
      - Where
    * - Setup
      - SS
-     - +413.5
-     - ``weight_in_first`` of the east engine, west engine later
+     - +404.7
+     - ``weight_in_data[13]`` of the east engine, west engine later
    * - Hold
      - SS
-     - +87.5
-     - ``weight_in_data[27]`` of the east engine, east engine later
+     - +98.3
+     - ``weight_in_data[51]`` of the east engine, east engine later
    * - Hold
      - FF
-     - +26.0
-     - ``weight_in_data[27]`` of the east engine, east engine later
+     - +24.9
+     - ``weight_in_data[51]`` of the east engine, east engine later
 
-At FF the weight hop keeps +26.0 ps of hold and the stall hop +63.6 ps (``stall_in`` of the west engine, west engine later), so the hold margin is used up at about 71 ps between the clock pins. Release 1.0.1 (run ``order``) kept +10.5 ps here. Release 1.1 has a new clock tree, and its chain hop keeps 15.5 ps more; which arrivals moved was not traced.
+At FF the weight hop keeps +24.9 ps of hold and the stall hop +52.9 ps (``stall_in`` of the west engine, west engine later), so the hold margin is used up at about 70 ps between the clock pins.
 
 Frame DMA and the notch
 -----------------------
@@ -90,25 +90,57 @@ Both streams are budgeted 310 ps outside the engine, in and out, counted from th
 Clocks
 ------
 
-``clk`` and ``axi_clk`` enter on M7 at the middle of the north edge, at x = 120.080 um and 121.104 um. Each drives an SLVT BUFx24 root buffer next to its pin. Balance the engines to the insertion delay below, which the models also carry as clock tree path arcs on the clock pins. The figures are the mean arrival at all register and SRAM clock pins, with the block's 5% derates, for a 20 ps transition at the pin.
+``clk`` and ``axi_clk`` enter on M7 at the middle of the north edge, at x = 120.080 um and 121.104 um. Each drives an SLVT BUFx24 root buffer next to its pin. Balance the engines to the insertion delay below, which the models also carry as clock tree path arcs on the clock pins. The figures are the mean arrival at the register and SRAM clock pins, with the block's 5% derates, for a 20 ps transition at the pin. Every register of the engine takes the rising edge. The fall figures are the tree's delay for a falling edge, counted from that edge at the pin, and lie 8 to 26 ps above the rise figures. Balance to the rise figures. A tree builder that takes a macro's insertion as the mean of rise and fall, as OpenROAD's does, clocks the engine up to 13 ps early.
 
-.. list-table:: Insertion delay, early and late (ps, read from the models of run ``gated``, committed in a9489d9)
+.. list-table:: Insertion delay, early and late (ps, from the models of run ``release13``)
    :header-rows: 1
 
-   * - Clock
+   * - Clock, edge
      - SS
      - TT
      - FF
-   * - ``clk``, 16,027 sinks
-     - 220.2, 254.8
-     - 174.8, 201.6
-     - 150.1, 172.6
-   * - ``axi_clk``, 98 sinks
-     - 209.2, 238.1
-     - 172.1, 195.0
-     - 151.4, 171.0
+   * - ``clk``, 16,122 sinks, rise
+     - 221.3, 255.9
+     - 175.4, 202.2
+     - 150.3, 172.7
+   * - ``clk``, fall
+     - 235.6, 272.2
+     - 186.0, 214.5
+     - 158.7, 182.8
+   * - ``axi_clk``, 98 sinks, rise
+     - 214.9, 244.4
+     - 177.1, 200.6
+     - 155.9, 176.0
+   * - ``axi_clk``, fall
+     - 238.5, 270.4
+     - 195.0, 220.7
+     - 170.5, 192.6
 
-``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The register file exchanges its handshake with the AXI slave across the two clocks and is timed as one synchronous domain. In ``make check-clock`` on run ``gated``'s final database the ``axi_clk`` mean lies 4.7 ps above the ``clk`` mean. Routed and extracted, it lies below the ``clk`` mean at SS and TT, by up to 16.7 ps late at SS, and within 1.6 ps of it at FF, as the table shows. The models carry those figures, and the block's own crossing paths pass sign-off with them. Bring both clocks to an engine's pins in phase: any offset between the two pins comes off the slack of those crossing paths.
+``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The AXI slave and the register file cross between the two clocks in both directions and are timed as one synchronous domain, so an offset between the two pins moves slack from one direction to the other. ``make check-crossing`` gives the worst slack of the crossing paths at each corner and the offset that it permits each way, and confirms each on the timer, with the offset and with 1 ps more. .. list-table:: Crossing paths and permitted offset of ``axi_clk`` against ``clk`` (ps, run ``release13``, ``make check-crossing``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``axi_clk``, setup, hold
+     - ``axi_clk`` to ``clk``, setup, hold
+     - ``axi_clk`` later, at most
+     - ``axi_clk`` earlier, at most
+   * - SS
+     - 318.5, 86.2
+     - 71.2, 48.7
+     - 71.2
+     - 48.7
+   * - TT
+     - 410.5, 46.8
+     - 291.9, 36.0
+     - 46.8
+     - 36.0
+   * - FF
+     - 508.2, 24.5
+     - 397.0, 28.2
+     - 24.5
+     - 28.2
+
+Deliver ``axi_clk`` to each engine no more than 24.5 ps after ``clk`` and no more than 28.2 ps before it. These figures use the whole slack of the crossing paths, with the block's own uncertainty and derates, so leave your own margin inside them.
 
 Power grid
 ----------
@@ -130,7 +162,7 @@ The block's supply pins are its M8 and M9 straps, 1.6 um wide at a pitch of 10.8
 
 The M8 straps reach the west and east edges, so they continue across the engines of a row at the same y. M9 straps run the full height and meet your grid in the channels between the rows. The notch interrupts both: M8 straps below y = 71.550 um end at x = 179.792 um, and M9 straps east of x = 180.792 um start at y = 72.550 um. Because the engine's width is not a multiple of 10.8 um, the M9 pitch is not continuous from one engine to the next, so connect each engine's M9 straps where they are. The pad layer above M9 is free over the whole engine for your bumps or straps.
 
-The block is held to a static drop of 3% per rail, measured from its own straps. Run ``gated`` (release 1.1, a9489d9) read 0.57% (4.0 mV) on VSS and 0.32% on VDD at 63.1 mW (release 1.0.1's run ``order``: 1.45% at 96.0 mW), taking each 256x128 SRAM (the four state SRAMs) at 3.5 mW and each 256x64 SRAM (the two frame and two weight SRAMs) at 2.0 mW, 22 mW in all. Your grid's drop down to the straps comes on top of the engine's own.
+The block is held to a static drop of 3% per rail, measured from its own straps. Run ``release13`` read 1.40% (9.8 mV) on VSS and 0.32% on VDD at 64.6 mW, taking each 256x128 SRAM (the four state SRAMs) at 3.5 mW and each 256x64 SRAM (the two frame and two weight SRAMs) at 2.0 mW, 22 mW in all. Your grid's drop down to the straps comes on top of the engine's own.
 
 Resets
 ------
@@ -157,7 +189,7 @@ Scan
 
 Every flip-flop is on one of 16 scan chains, and no chain mixes the clocks. In functional use, tie ``scan_en`` and ``test_mode`` low. For shift, hold both high and run both clocks at 100 MHz. ``scan_in`` and ``scan_out`` take 444 ps outside the engine, and ``scan_en`` and ``test_mode`` 100 ps.
 
-.. list-table:: Chains (run ``gated``, ``make check-scan`` on the final netlist, a9489d9)
+.. list-table:: Chains (run ``release13``, ``make check-scan`` on the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -165,12 +197,12 @@ Every flip-flop is on one of 16 scan chains, and no chain mixes the clocks. In f
      - Flip-flops each
    * - 0 to 13
      - ``clk``
-     - 1,143 or 1,144
+     - 1,151
    * - 14 and 15
      - ``axi_clk``
      - 49
 
-The scan flip-flops have an inverting output, so a chain may invert its data. In release 1.1 chains 0, 2, 5, 8, 11, 14 and 15 invert and the others do not (the scan shift run record, run ``gated``); release 1.0.1's chains invert otherwise.
+The scan flip-flops have an inverting output, so a chain may invert its data. In release 1.3 every chain inverts (the scan shift simulation of run ``release13``); in earlier releases some chains do not.
 
 Views
 -----
@@ -214,22 +246,24 @@ Read one model per timing session, together with the cell libraries of the same 
 
 The tables span 10 to 80 ps of clock transition, 5 to 160 ps of data transition and 0.5 to 32 fF of load. The clock transition at the engine's pins should stay within the 60 ps that sign-off allows at the block's own clock pins. The SRAMs have a typical view only, so every figure that rests on SRAM timing is an estimate. No port arc passes an SRAM, since every port is registered at its pin.
 
-``make check-model`` holds every port arc of each model to the block's own timing at the same corner, under the port drivers and loads of the constraints (a BUFx2 driver and 4 fF), and fails on an arc more than 5 ps away. On run ``gated`` all 1,362 arcs of each corner lie within 0.26 ps. Every port buffer now stands within 5 um of its pin (``make check-pins``), so the wire on the port's side is a few femtofarads, which a Liberty pin capacitance carries well.
+``make check-model`` holds each model to the block's own timing at the same corner, under the port drivers and loads of the constraints (a BUFx2 driver and 4 fF), and fails on an arc more than 5 ps away. It takes the arcs that the block needs from the netlist, not from the model writer: setup and hold against each clock whose registers an input reaches, and clock-to-output arcs from each clock whose registers drive an output. A needed arc that the model lacks fails the check, and so does an arc that no path needs. The clock tree path arcs of both clock pins, rise and fall, early and late, are compared at every clock transition of their tables with the mean insertion measured at the sinks. The eleven inputs that the engine does not read (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:25]``) and the two tied outputs (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``) have no arc.
 
-.. list-table:: Model error on run ``gated`` (model less block, 1,362 arcs a corner)
+On run ``release13`` each corner's model carries all 1,588 port arcs that the block needs (1,190 arcs of 298 ports against ``clk`` and 398 arcs of 100 ports against ``axi_clk``) and no other, and its 32 clock tree path values match the block to within 0.001 ps.
+
+.. list-table:: Model error on run ``release13`` (model less block)
    :header-rows: 1
 
    * - Corner
-     - Worst arc
+     - Worst port arc
      - Error (ps)
    * - SS
-     - ``weight_out_data[23]``, early clock-to-output, rising
-     - -0.254
+     - ``scan_out[13]``, early clock-to-output, rising
+     - -0.250
    * - TT
-     - ``weight_in_data[26]`` setup, falling
-     - -0.225
+     - ``weight_in_data[42]`` hold, falling
+     - +0.227
    * - FF
-     - ``weight_in_data[16]`` hold, falling
-     - +0.146
+     - ``weight_in_data[42]`` hold, falling
+     - +0.165
 
-On run ``leaf``, whose frame-in port buffers stood 78 to 139 um from their pins with 12 to 27 fF on the port's side, the same check failed with errors up to 18.3 ps (runs/handoff_views.rst).
+The models of releases 1.1 and 1.2 fail this check. Written by release 1.2's scripts from release 1.3's final database, the SS model lacks 226 needed arcs of 57 ports, and its clock tree path fall figures lie 444.4 ps (``clk``) and 888.9 ps (``axi_clk``) above the block's, half a period of each clock.

@@ -436,6 +436,46 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 0 router markers; no deck marker outside the stock rules
      - 16,166
      - signoff.rst
+   * - release13a
+     - 70b29ef
+     - clock tree, stopped: repair after the tree stalled on the size-change block's marker path
+     - -90 (clock tree, SS)
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - release13.rst
+   * - release13b
+     - 6006433
+     - detailed route, lost when the machine was shut down
+     - +0.1 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - not finished
+     -
+     - release13.rst
+   * - release13c
+     - e4968be
+     - ECO route, lost when the machine was shut down
+     - -21.7 before the ECO, +20.8 after its edits (flow's own timing)
+     -
+     - -5.2, +5.1
+     - 0
+     - 0 violations after detailed route
+     -
+     - release13.rst
+   * - release13
+     - b318411 (layout), 80970ac (views), c397cf4 (sign-off); clean clone, empty build folder
+     - release 1.3: final database, views, SIGNOFF PASS (29 checks), block and hand-off checks passed; 64.58 mW
+     - +20.8 (sign-off, SS)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 0
+     - 0 router markers; no deck marker outside the stock rules
+     - 16,453
+     - release13.rst
 
 The drc check's further runs on release 1.0.1's and release 1.1's GDS, each with its own
 seed, and the windows that they judged are recorded in deck_coverage.rst.
