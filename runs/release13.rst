@@ -154,6 +154,41 @@ Sign-off
 
 The worst setup path runs from a gate lane's ``stage_mode`` register into the PWL unit's ``saved_sum``, and the worst hold path at FF from the requantizer's ``result`` into ``gated_requantized`` of lane 1. The clk port-register skew at SS has 1.3 ps left under its limit. The drop on VSS is 1.40% at a clock leaf buffer, against 0.57% in release 1.2, still under half the limit of 3%; where it rose was not traced.
 
+``make power-report`` on the sign-off folder splits the power at TT on the workload by group (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3
+     - Release 1.1, run ``gated``
+   * - SRAM macros, Liberty
+     - 7.23
+     - 7.23
+   * - Clock tree buffers and inverters
+     - 8.34
+     - 7.59
+   * - Clock gates
+     - 1.99
+     - 1.99
+   * - Register clock pins
+     - 5.23
+     - 5.21
+   * - Registers, other than clock pins
+     - 4.38
+     - 4.38
+   * - Combinational logic
+     - 15.31
+     - 14.64
+   * - SRAM macros, flat
+     - 22.00
+     - 22.00
+   * - Sum
+     - 64.47
+     - 63.03
+
+The sum is 0.11 mW below the sign-off figure of 64.58 mW. The tree has 954 buffers and inverters against 823 in release 1.1 and takes 0.75 mW more. Why the builder made more was not traced.
+
 Hand-off checks
 ---------------
 
