@@ -77,7 +77,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 | Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`; the collision is covered by the unit bench of the register file (`make eco-unit`, in CI), not at the ports. The core-reset case (E2) is tested at one reset point |
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run. On release 1.1's GDS the sign-off run's draw and 29 further seeds judged 385 windows with no marker outside the stock rules (runs/deck_coverage.rst). Release 1.3's GDS was judged only in the sign-off run's own draw |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
-| Cell count | 2.5 times the requirements' about 48,000 cells: 119,538 at synthesis. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size). The locked limits plan 96,000 cells, which is not the requirements' figure either |
+| Cell count | 2.5 times the requirements' about 48,000 cells: 119,538 at synthesis. C = 3 would come nearer but misses the step time of 25,300 cycles (33,024), so C stays at 4 (specification, Size). The locked limits plan 96,000 cells, which is not the requirements' figure either, and signoff/pending lists that as a row of the project's own |
 | Clock power | the tree buffers and inverters (954) take 8.34 mW and the clock gates 1.99 mW in release 1.3, 10.33 mW against 9.58 mW in release 1.1 and the 9 mW aimed at (`make power-report` on run `release13`'s sign-off folder). LVT tree buffers in place of the builder's SLVT BUFx12 were not tried |
 | Margins | met, with little to spare: the clk port-register skew is 43.1 ps at SS against 44.4 ps, hold at FF +4.9 ps, and the pair check's hold at FF +24.9 ps, so the margin between neighbours is used up at about 70 ps between their clock pins |
 | Power grid | narrow M7 straps join M6 to M8, a deviation from the plan's M5, M6, M8 and M9 straps |
