@@ -225,6 +225,8 @@ Release 1.3 moves ``make ci`` to release 1.3's sources: the function checks run 
 
 A rehearsal on a clean clone of b318411, with an empty HOME and a copy of the shared folder beside it, failed after 2 minutes 12 seconds: the case generator in the patched copy stopped with ``ModuleNotFoundError: No module named 'casefiles'``. The model's self-test had written Python's byte-code cache into model/, which the copy's target listed among its sources, so the sub-make of ``eco-stall-row`` copied the sources again while the cases were generated from them. 1ac1477 leaves the caches out of that list. A rehearsal on a clean clone of 1ac1477, the same way, beside run ``release13``'s placement, clock tree and global route, passed in 20 minutes 23 seconds (exit status 0), ending ``ci: make ci passed in 20 min 23 s``.
 
+A rehearsal on a clean clone of a65b7c6 (run ``release13``'s views, record and documents), the same way, with the machine otherwise near idle, passed in 20 minutes 35 seconds (exit status 0), ending ``ci: make ci passed in 20 min 35 s``. The commits after it change documents and add a row of the project's own to signoff/pending, with which ``lock`` passes.
+
 Not checked
 -----------
 
