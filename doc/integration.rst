@@ -8,7 +8,7 @@ Unless a figure names another run, it comes from the views that ``make views`` w
 Release 1.3
 -----------
 
-Release 1.3 is a new layout of the engine with three changes at the ports. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most ``STALL_LEVEL`` - 33 more words (Placing a row). From the cycle after the core writes ``SIZE``, ``frame_in_ready`` stays low at every frame start until the new sizes are applied, so a frame header that the DMA presents after the write's response is never taken with the old sizes. A step end updates every register that it changes in one cycle, so a read sees all of it or none of it. The Liberty models of release 1.3 also carry arcs that those of releases 1.1 and 1.2 lacked or gave wrong: setup and hold arcs on the AXI4-Lite inputs, ``axi_rst_n`` and ``scan_in[15:14]`` against ``axi_clk``, and the clock pins' fall latency, which the older models gave half a period too late. A chip that was timed or clocked with the older models must be timed and balanced again.
+Release 1.3 is a new layout of the engine with three changes at the ports. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most min(``STALL_LEVEL``, 512) - 33 more words, and software raises ``STALL_LEVEL`` only while the weight buffer is empty (Placing a row). From the cycle after the core writes ``SIZE``, ``frame_in_ready`` stays low at every frame start until the new sizes are applied, so a frame header that the DMA presents after the write's response is never taken with the old sizes. A step end updates every register that it changes in one cycle, so a read sees all of it or none of it. The Liberty models of release 1.3 also carry arcs that those of releases 1.1 and 1.2 lacked or gave wrong: setup and hold arcs on the AXI4-Lite inputs, ``axi_rst_n`` and ``scan_in[15:14]`` against ``axi_clk``, and the clock pins' fall latency, which the older models gave half a period too late. A chip that was timed or clocked with the older models must be timed and balanced again.
 
 Placing a row
 -------------
@@ -36,7 +36,7 @@ The weight and stall pins of the west and east edges stand at identical offsets,
      - ``stall_in``
      - 208.720
 
-Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``release13``, and the testbench's chain checker in every cycle of every run). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most ``STALL_LEVEL`` - 33 more words, which holds for a row of up to eight engines (Interface, Handshakes). At the reset value of 64 that is 31 words. The chain registers have no reset, so a reset of one engine never breaks its row.
+Every engine drives ``weight_out_*`` exactly two ``clk`` cycles after ``weight_in_*``, and ``stall_out`` exactly two cycles after ``stall_in``, in every instance (``make check-chain`` on run ``release13``, and the testbench's chain checker in every cycle of every run). A word therefore leaves the eighth engine of a row 16 cycles after it enters the first, and a stall raised at the east end of a row reaches the source 16 cycles later. After the cycle in which ``stall_out`` of the first engine rises, your source may send at most min(``STALL_LEVEL``, 512) - 33 more words, which holds for a row of up to eight engines (Interface, Handshakes). At the reset value of 64 that is 31 words. Raise ``STALL_LEVEL`` only while the weight buffer is empty, after the source has stopped at the end of a step and ``STATUS[0]`` reads 0, and before the source sends again; lower it at any time. The chain registers have no reset, so a reset of one engine never breaks its row.
 
 Clock arrival between neighbours
 --------------------------------
@@ -116,7 +116,9 @@ Clocks
      - 195.0, 220.7
      - 170.5, 192.6
 
-``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The AXI slave and the register file cross between the two clocks in both directions and are timed as one synchronous domain, so an offset between the two pins moves slack from one direction to the other. ``make check-crossing`` gives the worst slack of the crossing paths at each corner and the offset that it permits each way, and confirms each on the timer, with the offset and with 1 ps more. .. list-table:: Crossing paths and permitted offset of ``axi_clk`` against ``clk`` (ps, run ``release13``, ``make check-crossing``)
+``axi_clk`` is ``clk`` divided by two from the same source, and each of its rising edges must coincide with a rising edge of ``clk`` at the engine's pins. The AXI slave and the register file cross between the two clocks in both directions and are timed as one synchronous domain, so an offset between the two pins moves slack from one direction to the other. ``make check-crossing`` gives the worst slack of the crossing paths at each corner and the offset that it permits each way, and confirms each on the timer, with the offset and with 1 ps more.
+
+.. list-table:: Crossing paths and permitted offset of ``axi_clk`` against ``clk`` (ps, run ``release13``, ``make check-crossing``)
    :header-rows: 1
 
    * - Corner

@@ -204,9 +204,9 @@ Handshakes
 
 Every valid/ready port follows the AXI4-Stream rule: a word moves in a cycle where valid and ready are both high, valid never waits for ready, and once valid is high the word and valid hold until the word moves. ``frame_in_ready`` may depend only on the engine's own state, never on ``frame_in_valid`` in the same cycle.
 
-The weight stream has no ready. A word moves in every cycle where ``weight_in_valid`` is high. ``weight_in_data`` and ``weight_in_first`` are ignored while ``weight_in_valid`` is low. After the cycle in which ``stall_out`` of the first engine rises, the source may send at most ``STALL_LEVEL`` - 33 more words (none when ``STALL_LEVEL`` is 33 or less) until ``stall_out`` falls.
+The weight stream has no ready. A word moves in every cycle where ``weight_in_valid`` is high. ``weight_in_data`` and ``weight_in_first`` are ignored while ``weight_in_valid`` is low. After the cycle in which ``stall_out`` of the first engine rises, the source may send at most min(``STALL_LEVEL``, 512) - 33 more words (none when ``STALL_LEVEL`` is 33 or less) until ``stall_out`` falls.
 
-Each engine raises its own stall when a write takes the free space of its 512-word weight buffer below ``STALL_LEVEL``, or below 33 words when ``STALL_LEVEL`` is lower, so ``STALL_LEVEL`` 0 to 33 act alike. The stall then still has 32 words to take at the eighth engine of a row: four for each engine between the source and this one, three inside the engine, and the word sent in the cycle in which ``stall_out`` rises. The free space is 512 less the words written into the buffer and not yet passed to the feeds, so the words that the buffer has read ahead count as held and the words in the feeds do not. A ``STALL_LEVEL`` above 512 holds the stall high.
+Each engine's own stall is high in every cycle after one in which the free space of its 512-word weight buffer is below ``STALL_LEVEL``, or below 33 words when ``STALL_LEVEL`` is lower, and low in every other cycle, so ``STALL_LEVEL`` 0 to 33 act alike. When a write raises the stall, the buffer still has room for 32 words at the eighth engine of a row: four for each engine between the source and this one, three inside the engine, and the word sent in the cycle in which ``stall_out`` rises. The free space is 512 less the words written into the buffer and not yet passed to the feeds, so the words that the buffer has read ahead count as held and the words in the feeds do not. A ``STALL_LEVEL`` above 512 holds the stall high, and the buffer then takes the 479 words that the rule allows. Lower ``STALL_LEVEL`` at any time. Raise it only while the buffer is empty, that is, after the source has stopped at the end of a step and ``STATUS[0]`` reads 0, and before the source sends again. A raise above the free space raises the stall with no write, and the words that the rule then allows do not fit.
 
 The pass-through registers of the weight chain have no reset. ``weight_out_*`` equals ``weight_in_*`` of two cycles before and ``stall_out`` equals ``stall_in`` of two cycles before ORed with the engine's own stall of two cycles before, in every cycle, also during and after either reset.
 
@@ -242,7 +242,7 @@ The registers are 32 bits wide, at 12-bit byte addresses on the AXI4-Lite port. 
      - ``STALL_LEVEL``
      - RW
      - 0x0000_0040
-     - [9:0] stall threshold in words of free weight-buffer space, 33 at least, as given under Handshakes
+     - [9:0] stall threshold in words of free weight-buffer space, 33 at least; raise it only while the weight buffer is empty (Handshakes)
    * - 0x010
      - ``GATE_R``
      - RW

@@ -28,7 +28,7 @@ Release 1.3's figures are from run `release13`, recorded in runs/signoff.csv, an
 |---|---|---|---|
 | Step time, H = X = 128 | at most 25,300 cycles | 24,576 cycles | 24,576 cycles |
 | Bit-exact against the model | every state word | all 12 bench runs pass, with `sizeblock` and `stepend` inside `sizechange` and `saturation`, and the 24 gate-level runs of the synthesised and final netlists | all 12 bench runs, 24 gate-level runs |
-| Weight stream at the stall rule | no word lost at any `STALL_LEVEL` in a row of eight | every word kept at `STALL_LEVEL` 0 to 479 in a row of eight, all engines or one blocked (`make eco-stall-row`) | words lost at levels 0 to 3, 16 and 32 |
+| Weight stream at the stall rule | no word lost in a row of eight when the source sends at most min(`STALL_LEVEL`, 512) - 33 words after `stall_out` rises and software raises `STALL_LEVEL` only while the weight buffer is empty (Interface, Handshakes) | every word kept in a row of eight, all engines or one blocked, at the 13 levels swept from 0 to 479 (`make eco-stall-row`); levels above 479 and raises of `STALL_LEVEL` are not run | words lost at levels 0 to 3, 16 and 32 |
 | Core clock at SS | 888.9 ps | setup +20.8 ps at SS, +141.4 ps at TT, +200.6 ps at FF (func); shift +342.4, +375.9, +393.0 ps | setup +21.8 ps at SS |
 | Hold, every corner | met | +21.9 ps at SS, +14.4 ps at TT, +4.9 ps at FF, in both modes | +5.1 ps at FF |
 | Slew | at most 0.32 ns | worst 0.284 ns at SS, 0.280 ns at FF (`electrical` passes) | met |
@@ -55,7 +55,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - Specification, interface, integration notes and review table (doc/), with the second reading's cases C1 to C5 and the seven cases of the specification gaps settled in the specification and the interface, and the test or run that covers each review case.
 - Bit-exact reference model with its self-test, activation tables and test-case generator (model/, tests/).
 - RTL at C = 4: release 1.1's (rtl/, frozen at e11eb72) with the patches of release 1.2 (eco/saturation, `SATURATED`) and release 1.3 (eco/release13). Release 1.3 raises the own stall at 33 free words at the least, so that a row of eight engines keeps every weight word when the source keeps the stall rule; blocks frame headers from the cycle after the `SIZE` write; and sets `END` and `SATURATED` in the cycle of the rest of a step end (Interface, Handshakes and Size changes; specification, Utterance counts).
-- Release 1.3 tests: the row of eight engines at the stall rule (`make eco-stall-row`, in CI) keeps every word at `STALL_LEVEL` 0 to 479 with all engines or one blocked, where release 1.2's RTL loses words at levels 0 to 3, 16 and 32; the bench runs `sizeblock` and `stepend` fail on release 1.2's RTL and pass on release 1.3's (`make eco-release12-runs`, in CI); both checks were seen to fail on bad inputs (eco/release13/README.rst).
+- Release 1.3 tests: the row of eight engines at the stall rule (`make eco-stall-row`, in CI) keeps every word at the 13 levels swept from 0 to 479 with all engines or one blocked, where release 1.2's RTL loses words at levels 0 to 3, 16 and 32; the bench runs `sizeblock` and `stepend` fail on release 1.2's RTL and pass on release 1.3's (`make eco-release12-runs`, in CI); both checks were seen to fail on bad inputs (eco/release13/README.rst).
 - Testbench: the eleven runs of release 1.1 with the checks of releases 1.2 and 1.3, twelve runs in sign-off (tb/, eco/). Mutants on release 1.3's RTL: 29 of 30 caught over all modules and 17 of 20 in control logic (bars 26 and 14), with four survivors that the ports cannot show (tb/README.rst). Coverage is 99.92% of lines and 97.71% of branches (bar 90%), and runs in CI.
 - The flow from RTL to GDS in one `make signoff`: the L floorplan, scan flip-flops on 16 chains, port buffers, a leaf-level clock tree with slew repair after it, routing on M1 to M7, an ECO stage on the routed database (threshold-voltage swaps for setup, buffers on nets over 300 ps of extracted slew, delay cells for hold, and the nets whose VIA12 sits too near a cell's own V1 routed again), and the final database (runs/clock_tree.rst, runs/route.rst, runs/signoff.rst).
 - Release 1.3 layout and sign-off, run `release13` (runs/release13.rst): SIGNOFF PASS with 29 checks, setup and hold met in `func` and `shift` at SS, TT and FF with extracted parasitics and 5% OCV, 0 router markers, 0 pins over the slew limit, and every goal met.
@@ -74,6 +74,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 |---|---|
 | Mutant survivors | four survivors that change nothing at the ports: a store clocked on the falling edge, repeated identical writes of an old-state word, frame read captures in idle cycles, and weight memory 1 read in idle cycles (tb/README.rst) |
 | Stall rule at the eighth engine | the own stall's floor of 33 words is exact for a row of eight: in the row bench, with the source sending every word that the rule allows, the eighth engine ends with 0 free words, so there is no word of margin beyond eight engines (eco/release13/README.rst) |
+| Stall rule, inputs not run | the row bench sweeps `STALL_LEVEL` up to 479 and writes it only before the stream starts. At levels 480 to 1023 the cap of 479 words, and after a raise of `STALL_LEVEL` the rule that it is raised only with the buffer empty, rest on the buffer's 512 words and the own stall's logic, not on a run (Interface, Handshakes) |
 | Release 1.2 bench | a write of 1 to `SATURATED` in the very cycle of its set may not be reachable from the ports, because step ends follow the phase of `axi_clk`; the collision is covered by the unit bench of the register file (`make eco-unit`, in CI), not at the ports. The core-reset case (E2) is tested at one reset point |
 | Deck coverage | the deck judges 110 of the block's 550 windows on each run. On release 1.1's GDS the sign-off run's draw and 29 further seeds judged 385 windows with no marker outside the stock rules (runs/deck_coverage.rst). Release 1.3's GDS was judged only in the sign-off run's own draw |
 | LEF outline | the kit defines no OVERLAP layer, so the LEF carries no OVERLAP polygon; its SIZE is the bounding box and obstructions on M1 to M9 cover the L, with nothing in the notch |
