@@ -227,6 +227,8 @@ A rehearsal on a clean clone of b318411, with an empty HOME and a copy of the sh
 
 A rehearsal on a clean clone of a65b7c6 (run ``release13``'s views, record and documents), the same way, with the machine otherwise near idle, passed in 20 minutes 35 seconds (exit status 0), ending ``ci: make ci passed in 20 min 35 s``. The commits after it change documents and add a row of the project's own to signoff/pending, with which ``lock`` passes.
 
+A rehearsal on a clean clone of b05a342 (the stall rule's cap and raise rule in the documents), the same way, with the machine otherwise idle, passed in 22 minutes 30 seconds (exit status 0), ending ``ci: make ci passed in 22 min 30 s``.
+
 Not checked
 -----------
 
