@@ -206,7 +206,7 @@ Every valid/ready port follows the AXI4-Stream rule: a word moves in a cycle whe
 
 The weight stream has no ready. A word moves in every cycle where ``weight_in_valid`` is high. ``weight_in_data`` and ``weight_in_first`` are ignored while ``weight_in_valid`` is low. After the cycle in which ``stall_out`` of the first engine rises, the source may send at most min(``STALL_LEVEL``, 512) - 33 more words (none when ``STALL_LEVEL`` is 33 or less) until ``stall_out`` falls.
 
-Each engine's own stall is high in every cycle after one in which the free space of its 512-word weight buffer is below ``STALL_LEVEL``, or below 33 words when ``STALL_LEVEL`` is lower, and low in every other cycle, so ``STALL_LEVEL`` 0 to 33 act alike. When a write raises the stall, the buffer still has room for 32 words at the eighth engine of a row: four for each engine between the source and this one, three inside the engine, and the word sent in the cycle in which ``stall_out`` rises. The free space is 512 less the words written into the buffer and not yet passed to the feeds, so the words that the buffer has read ahead count as held and the words in the feeds do not. A ``STALL_LEVEL`` above 512 holds the stall high, and the buffer then takes the 479 words that the rule allows. Lower ``STALL_LEVEL`` at any time. Raise it only while the buffer is empty, that is, after the source has stopped at the end of a step and ``STATUS[0]`` reads 0, and before the source sends again. A raise above the free space raises the stall with no write, and the words that the rule then allows do not fit.
+Each engine's own stall is high in every cycle after one in which the free space of its 512-word weight buffer is below ``STALL_LEVEL``, or below 33 words when ``STALL_LEVEL`` is lower, and low in every other cycle, so ``STALL_LEVEL`` 0 to 33 act alike. When a write raises the stall, the buffer still has room for 32 words at the eighth engine of a row: four for each engine between the source and this one, three inside the engine, and the word sent in the cycle in which ``stall_out`` rises. The free space is 512 less the words written into the buffer and not yet passed to the feeds, so the words that the buffer has read ahead count as held and the words in the feeds do not. A ``STALL_LEVEL`` above 512 holds the stall high, and the buffer then takes the 479 words that the rule allows. Lower ``STALL_LEVEL`` at any time. Raise it only while the buffer is empty, that is, after the source has stopped at the end of a step and ``STATUS[0]`` reads 0, and before the source sends again. A raise above the free space of a buffer that holds words raises the stall with no write, and the words that the rule then allows can exceed the room.
 
 The pass-through registers of the weight chain have no reset. ``weight_out_*`` equals ``weight_in_*`` of two cycles before and ``stall_out`` equals ``stall_in`` of two cycles before ORed with the engine's own stall of two cycles before, in every cycle, also during and after either reset.
 

@@ -144,7 +144,7 @@ At H = X = 128 and C = 4 a step is 12,544 words.
 Weight chain
 ~~~~~~~~~~~~
 
-Each engine drives ``weight_out_*`` exactly two cycles after ``weight_in_*`` and ``stall_out`` exactly two cycles after ``stall_in``, ORed with its own stall. These registers have no reset, so a reset of one engine never breaks its row. The chain latency is the same in every instance. The engine's own stall is high in every cycle after one in which the free space of its 512-word weight buffer is below ``STALL_LEVEL``, or below 33 words at a lower level. The free space counts the words that the buffer has read ahead as held and the words in the feeds as gone. When a write raises the stall at the eighth engine of a row, 32 words can still arrive: 28 in the round trip through the seven engines in front of it (two cycles of data and two of stall each), three in its own west, own-stall and ``stall_out`` registers, and the one that the source sends in the cycle in which ``stall_out`` of the first engine rises. The source may therefore send min(``STALL_LEVEL``, 512) - 33 more words after that cycle (Interface, Handshakes). At the reset value of 64 that leaves it 31 words for its turnaround. A raise of ``STALL_LEVEL`` above the free space raises the stall with no write and leaves less room than the new level gives the source, so software raises the level only while the buffer is empty.
+Each engine drives ``weight_out_*`` exactly two cycles after ``weight_in_*`` and ``stall_out`` exactly two cycles after ``stall_in``, ORed with its own stall. These registers have no reset, so a reset of one engine never breaks its row. The chain latency is the same in every instance. The engine's own stall is high in every cycle after one in which the free space of its 512-word weight buffer is below ``STALL_LEVEL``, or below 33 words at a lower level. The free space counts the words that the buffer has read ahead as held and the words in the feeds as gone. When a write raises the stall at the eighth engine of a row, 32 words can still arrive: 28 in the round trip through the seven engines in front of it (two cycles of data and two of stall each), three in its own west, own-stall and ``stall_out`` registers, and the one that the source sends in the cycle in which ``stall_out`` of the first engine rises. The source may therefore send min(``STALL_LEVEL``, 512) - 33 more words after that cycle (Interface, Handshakes). At the reset value of 64 that leaves it 31 words for its turnaround. A raise of ``STALL_LEVEL`` above the free space while the buffer holds words raises the stall with no write and can leave less room than the new level gives the source, so software raises the level only while the buffer is empty.
 
 Framing
 ~~~~~~~
