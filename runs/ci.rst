@@ -229,6 +229,8 @@ A rehearsal on a clean clone of a65b7c6 (run ``release13``'s views, record and d
 
 A rehearsal on a clean clone of b05a342 (the stall rule's cap and raise rule in the documents), the same way, with the machine otherwise idle, passed in 22 minutes 30 seconds (exit status 0), ending ``ci: make ci passed in 22 min 30 s``.
 
+A rehearsal on a clean clone of 09fc537 (the reason for the raise rule restated in the Interface and the specification), with an empty HOME and the machine otherwise idle, passed in 19 minutes 50 seconds (exit status 0), ending ``ci: make ci passed in 19 min 50 s``.
+
 Not checked
 -----------
 

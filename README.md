@@ -64,7 +64,7 @@ The outline is 241.056 um by 214.650 um, less a notch of 60.264 um by 71.550 um,
 - The block's own checks: clock tree, global route, SLVT share, utilization on the L, pin offsets, port buffers near their pins, the notch, chain latency, unknown control outputs after reset, and the scan shift simulation (`make check-clock`, `check-groute`, `check-vt`, `check-utilization`, `check-pins`, `check-chain`, `check-xprop`, `check-scan`), each seen to fail once (runs/block_checks.rst, runs/scan_shift.rst). All pass on run `release13`'s final database.
 - Hand-off: `make views` builds the GDS, LEF, Liberty models at SS, TT and FF, the netlist with supply pins, SPEF per corner, SDC per mode and the pin order, and `make check-handoff` runs `check-pins`, `check-chain`, `check-model`, `check-pair` and `check-crossing` (runs/handoff_views.rst, runs/release13.rst).
 - Repeatability: the flow sorts pins, scan flip-flops and clock sinks by name, and runs built apart have the same SHA-1 at every stage (`repeat` and `order`, `gated` and `dcsram`, `release12` and `sat2`, and `release13` and `release13b` up to the clock tree, where their global routes differ in the database but not in any figure of the log).
-- CI installs missing Debian and Python packages and passed on a clean clone with an empty HOME, most recently on b05a342 in 22 minutes 30 seconds (runs/ci.rst).
+- CI installs missing Debian and Python packages and passed on a clean clone with an empty HOME, most recently on 09fc537 in 19 minutes 50 seconds (runs/ci.rst).
 - Power: release 1.1's clock gates on the SRAM clocks and idle register banks and its leaf drivers sized by load brought 96.0 mW to 63.1 mW at TT on the workload, against the goal of 86.4 mW (runs/power.rst). Release 1.3 takes 64.6 mW.
 - Releases 1.0.1, 1.1 and 1.2 signed off (runs/signoff.rst, runs/eco_saturation.rst).
 
